@@ -4,7 +4,7 @@ TILE_RTL ?= rtl/iso_pkg.sv rtl/iso_clock_gate.sv rtl/iso_tower_store.sv rtl/iso_
 	rtl/iso_adder_tree.sv rtl/iso_tile.sv
 TILE_RESULTS = $(TILE_WORK)/results/asap7/iso_tile/base
 TILE_VIEWS = $(TILE_WORK)/views
-TILE_ABSTRACT_STAGE ?= 3_place
+TILE_ABSTRACT_STAGE ?= 6_final
 
 tile_flow = $(call orfs,$(TILE_CONFIG),$(TILE_WORK),$(TILE_RTL),$(DONT_USE_CELLS))
 

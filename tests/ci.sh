@@ -51,9 +51,9 @@ step model python3 -m pytest -q model
 
 # FUNCTION
 step tile-function signoff_step build/ci/tile_function.log run signoff/iso_tile.toml \
-    --only lock,design,bench,mutants --out build/ci/iso_tile -j "$cores"
+    --only lock,design,bench,coverage,mutants --out build/ci/iso_tile -j "$cores"
 step top-function signoff_step build/ci/top_function.log run signoff/hallstatt_iso.toml \
-    --only lock,design,bench,mutants --out build/ci/hallstatt_iso -j "$cores"
+    --only lock,design,bench,coverage,mutants --out build/ci/hallstatt_iso -j "$cores"
 
 # FOUR-STATE RESET
 step fourstate tests/fourstate/run.sh
@@ -72,8 +72,8 @@ step tile-floorplan-fault expect_failure openroad -python -exit scripts/check_fl
 
 # EARLY SIGN-OFF
 step tile-early signoff_step build/ci/tile_early.log run signoff/iso_tile.toml --early "$tile_placed" -j "$cores"
-step tile-views make tile-abstract NUM_CORES="$cores"
-step top-synth make top-synth NUM_CORES="$cores"
+step tile-views make tile-abstract TILE_ABSTRACT_STAGE=3_place NUM_CORES="$cores"
+step top-synth make top-synth TILE_ABSTRACT_STAGE=3_place NUM_CORES="$cores"
 step top-early signoff_step build/ci/top_early.log run signoff/hallstatt_iso.toml --early "$top_netlist" -j "$cores"
 
 echo

@@ -93,7 +93,9 @@ def main():
     row_y[1] = spine_hi
     row_y[0] = row_y[1] + tile_pitch_y
     strip_lo = snap_up(row_y[0] + tile_h, ROW_HEIGHT)
-    die_h = round(strip_lo + strip_h, 4)
+    # The strip's top rail is centred on the core edge, so the die ends one row above the core.
+    core_h = round(strip_lo + strip_h, 4)
+    die_h = round(core_h + ROW_HEIGHT, 4)
 
     # KEEP-OUTS
     # Each keep-out reaches OVERLAP into the tiles beside it, because place_macro moves a tile by up to a track
@@ -108,7 +110,7 @@ def main():
     keepouts.append(("north row channel", 0.0, row_y[1] + tile_h - OVERLAP, die_w, row_y[0] + OVERLAP))
     keepouts.append(("south row channel", 0.0, row_y[3] + tile_h - OVERLAP, die_w, row_y[2] + OVERLAP))
     keepouts.append(("south edge", 0.0, 0.0, die_w, row_y[3] + OVERLAP))
-    cell_bands = [(spine_lo + args.halo, spine_hi - args.halo), (strip_lo + args.halo, die_h)]
+    cell_bands = [(spine_lo + args.halo, spine_hi - args.halo), (strip_lo + args.halo, core_h)]
     row_area = sum(hi - lo for lo, hi in cell_bands) * die_w
 
     # PORTS
@@ -142,11 +144,11 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "floorplan.mk"), "w") as out:
         out.write(f"export DIE_AREA = 0 0 {die_w:.3f} {die_h:.3f}\n")
-        out.write(f"export CORE_AREA = 0 0 {die_w:.3f} {die_h:.3f}\n")
+        out.write(f"export CORE_AREA = 0 0 {die_w:.3f} {core_h:.3f}\n")
 
     with open(os.path.join(args.out, "floorplan.tcl"), "w") as out:
         out.write(f"set spine_band {{{spine_lo:.3f} {spine_hi:.3f}}}\n")
-        out.write(f"set strip_band {{{strip_lo:.3f} {die_h:.3f}}}\n")
+        out.write(f"set strip_band {{{strip_lo:.3f} {core_h:.3f}}}\n")
         out.write("set cell_bands {" + " ".join(f"{{{lo:.3f} {hi:.3f}}}" for lo, hi in cell_bands) + "}\n")
         out.write("set keepouts {\n")
         for name, x1, y1, x2, y2 in keepouts:
@@ -170,7 +172,7 @@ def main():
         out.write(f"tile {tile_w:.3f} x {tile_h:.3f} um, pitch {column_x[1] - column_x[0]:.3f} x {tile_pitch_y:.3f}\n")
         out.write(f"die {die_w:.3f} x {die_h:.3f} um\n")
         out.write(f"spine {spine_lo:.3f} to {spine_hi:.3f} ({spine_h:.2f} um, cells need {spine_cells:.2f})\n")
-        out.write(f"north strip {strip_lo:.3f} to {die_h:.3f} ({strip_h:.2f} um)\n")
+        out.write(f"north strip {strip_lo:.3f} to {core_h:.3f} ({strip_h:.2f} um)\n")
         out.write(f"top cells {cell_area:.1f} um2 in {row_area:.1f} um2 of rows ({100 * cell_area / row_area:.1f}%)\n")
         for name, x1, y1, x2, y2 in keepouts:
             out.write(f"keep-out {name}: {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f}\n")

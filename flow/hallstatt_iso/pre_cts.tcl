@@ -3,32 +3,85 @@
 set_wire_rc -clock -layer M5
 
 # CLOCK GATES
-# Each gate gets a buffer beside its output. The tree builder puts the root of a gated tree at the centre of
-# its registers' box, and an ICGx1 gave a 330 ps edge on the long wire to it (the tower columns' gates sit
-# in the spine while their registers fill the north strip). Moving the gates to their registers instead
-# cut that wire but lengthened their enable paths, and the top's registers came out 90 ps later on average.
+# A gate whose registers lie in the other cell band (spine or north strip) is moved to them, and a gate
+# with registers in both bands gets a copy in the second band. The tower band gates sat in the spine with
+# all their registers in the strip, and their subtrees then spread from 540 to 800 ps at SS. The copies
+# share the gate's clock, enable and scan enable, so the function is unchanged.
 source $::env(TOP_FLOORPLAN)/floorplan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-set buffered 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+
+set ::strip_low [expr {round([lindex $strip_band 0] * $dbu)}]
+proc band_of {y} {
+    return [expr {$y >= $::strip_low ? "strip" : "spine"}]
+}
+
+set moved 0
+set copied 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
         continue
     }
-    set gated [[$inst findITerm GCLK] getNet]
-    set driver [odb::dbInst_create $block $driver_master "[$inst getName]_driver"]
-    set output [odb::dbNet_create $block "[$gated getName]_gate"]
-    $output setSigType CLOCK
-    [$inst findITerm GCLK] disconnect
-    [$inst findITerm GCLK] connect $output
-    [$driver findITerm A] connect $output
-    [$driver findITerm Y] connect $gated
-    $driver setLocation {*}[$inst getLocation]
-    $driver setPlacementStatus PLACED
-    incr buffered
+    set gated [[$gate findITerm GCLK] getNet]
+    set groups [dict create]
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            dict lappend groups [band_of $y] $iterm
+        }
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set own [band_of $gate_y]
+    foreach band [dict keys $groups] {
+        set sinks [dict get $groups $band]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $sinks]}]
+        set y [expr {$sum_y / [llength $sinks]}]
+        if {$band eq $own} {
+            continue
+        }
+        if {![dict exists $groups $own]} {
+            $gate setLocation $x $y
+            incr moved
+            continue
+        }
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$band"]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set output [odb::dbNet_create $block "[$gated getName]_$band"]
+        $output setSigType CLOCK
+        [$copy findITerm GCLK] connect $output
+        foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr copied
+    }
 }
-utl::info FLW 9124 "Buffered $buffered clock gates"
+utl::info FLW 9125 "Clock gates moved to their registers: $moved, copied into the other band: $copied"
+
+# An ICGx1 gave a 330 ps edge on the wire to the root of its subtree, which the tree builder puts at the
+# centre of the registers' box. With every gate in its registers' band, an ICGx4 drives that wire itself,
+# which saves the buffer that each gate had behind it and brought the top's registers 27 ps earlier at SS.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set resized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster $gate_master
+        incr resized
+    }
+}
+utl::info FLW 9124 "Clock gates resized to ICGx4: $resized"
+detailed_placement
 
 # ROOT AND BRANCHES
 # A buffer beside the clock port drives the spine trunk, which ends in two branch buffers at the spine centre:

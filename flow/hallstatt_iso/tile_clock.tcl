@@ -1,12 +1,18 @@
 # TILE BRANCH
-# The tile branch joins the trunk now that the top's branch is built. It is two levels deep: the branch
-# buffer at the spine centre drives one buffer for each tile column, placed in the spine below the column's
-# clock pins, and that buffer drives the column's four tiles.
+# The tile branch joins the trunk now that the top's branch is built. The branch buffer at the spine centre
+# drives one buffer for each tile column, and that buffer drives one buffer for each of the column's tiles,
+# placed at the spine's edge below the tile's clock pin. The outer tiles' buffers drive about 150 um of wire
+# and the inner tiles' a few um, and the difference is taken up by the steps below.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source $::env(TOP_FLOORPLAN)/floorplan.tcl
 set tile_root [$block findInst clk_core_tiles_root]
+set buffer_master [$tile_root getMaster]
 [$tile_root findITerm A] connect [$block findNet clk_core_trunk]
 set branch [$block findNet clk_core_tiles]
 set root_y [[$tile_root getBBox] yMin]
+set spine_low [expr {round([lindex $spine_band 0] * $dbu) + 2 * [$buffer_master getHeight]}]
+set spine_high [expr {round([lindex $spine_band 1] * $dbu) - 3 * [$buffer_master getHeight]}]
 set columns [dict create]
 foreach iterm [$branch getITerms] {
     if {[$iterm isInputSignal]} {
@@ -16,17 +22,26 @@ foreach iterm [$branch getITerms] {
 }
 set column 0
 foreach x [lsort -integer [dict keys $columns]] {
-    set buffer [odb::dbInst_create $block [$tile_root getMaster] clk_core_tiles_column_$column]
+    set buffer [odb::dbInst_create $block $buffer_master clk_core_tiles_column_$column]
     set net [odb::dbNet_create $block clk_core_tiles_column_$column]
     $net setSigType CLOCK
-    foreach iterm [dict get $columns $x] {
-        $iterm disconnect
-        $iterm connect $net
-    }
     [$buffer findITerm A] connect $branch
     [$buffer findITerm Y] connect $net
     $buffer setLocation $x $root_y
     $buffer setPlacementStatus PLACED
+    foreach iterm [dict get $columns $x] {
+        set tile [[$iterm getInst] getName]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set driver [odb::dbInst_create $block $buffer_master ${tile}_clock_driver]
+        set output [odb::dbNet_create $block ${tile}_clock]
+        $output setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $output
+        [$driver findITerm A] connect $net
+        [$driver findITerm Y] connect $output
+        $driver setLocation $pin_x [expr {$pin_y > $root_y ? $spine_high : $spine_low}]
+        $driver setPlacementStatus PLACED
+    }
     incr column
 }
 global_connect
@@ -62,31 +77,116 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 
-# BALANCE
-# The later branch sets the target, and the other gets a chain of buffers beside its branch buffer until the
-# top's registers sit at the tiles' mean register arrival, within half a buffer. Arrivals are the slow
-# corner's.
-set delay_master BUFx4_ASAP7_75t_R
-for {set step 0} {$step < 40} {incr step} {
-    set tile_registers [expr {[mean_arrival $tile_pins] + $tile_insertion(mean)}]
-    set top_registers [mean_arrival $top_pins]
-    set lag [expr {$tile_registers - $top_registers}]
-    if {$step == 0} {
-        utl::info FLW 9122 [format "Clock before balancing: tile registers %.0f ps, top registers %.0f ps" \
-            $tile_registers $top_registers]
+# STEPS
+# Leaf buffers of the top's tree land between about 460 and 580 ps at SS, the gated ones latest, and the tile
+# pins about 30 ps apart. Every early leaf buffer and every early tile driver gets buffers ahead of its input,
+# which add 25 to 35 ps each at SS without touching the leaf's wiring, until its registers sit within half
+# a step of a common target. Registers that share a net with buffers or gates first get a leaf buffer of
+# their own. The target is the later of the top's 90th percentile and the latest tile's registers.
+# Flat timing with the extracted tile (run 12) put the tiles' registers 30 ps before the mean of the
+# Liberty's clock tree paths, at the top's placement estimate, so the tiles are counted with that offset.
+set tile_offset -30.0
+set step_master BUFx4_ASAP7_75t_R
+proc leaf_drivers {} {
+    set drivers {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+                set leaf 0
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$leaf && $driver ne "" && [llength $loads] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            lappend drivers [list [[$driver getInst] getName] [lmap iterm $loads {
+                get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]]
+        }
     }
-    if {$step > 0 && abs($lag) < $step_delay / 2.0} {
+    return $drivers
+}
+
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+            lappend registers [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        } else {
+            incr others
+        }
+    }
+    if {$driver ne "" && $others && [llength $registers]} {
+        lassign [$driver getAvgXY] found x y
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins $registers \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name [$net getName]_leaf \
+            -net_name [$net getName]_leaf
+        incr split
+    }
+}
+utl::info FLW 9129 "Leaf buffers for registers on shared clock nets: $split"
+estimate_parasitics -placement
+
+set groups {}
+foreach leaf [leaf_drivers] {
+    lassign $leaf name loads
+    lappend groups [list $name $loads 0.0]
+}
+foreach pin $tile_pins {
+    set tile [get_full_name [get_cells -of_objects $pin]]
+    lappend groups [list ${tile}_clock_driver [list $pin] [expr {$tile_insertion(mean) + $tile_offset}]]
+}
+
+proc group_arrival {group} {
+    lassign $group name loads offset
+    return [expr {[mean_arrival $loads] + $offset}]
+}
+
+set arrivals [lsort -real [lmap pin $top_pins {get_property $pin arrival_max_rise}]]
+set top_late [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
+set tile_late [tcl::mathfunc::max {*}[lmap group [lrange $groups end-[expr {[llength $tile_pins] - 1}] end] {
+    group_arrival $group}]]
+set target [expr {max($top_late, $tile_late)}]
+utl::info FLW 9127 [format "Top registers %.0f to %.0f ps, tile registers up to %.0f ps, %d groups, target %.0f ps" \
+    [lindex $arrivals 0] [lindex $arrivals end] $tile_late [llength $groups] $target]
+set added 0
+for {set round 0} {$round < 8} {incr round} {
+    set raised 0
+    foreach group $groups {
+        set name [lindex $group 0]
+        if {[group_arrival $group] < $target - 15.0} {
+            set input [get_pins $name/A]
+            set box [[$block findInst $name] getBBox]
+            insert_buffer -buffer_cell $step_master -net [get_nets -of_objects $input] -load_pins $input \
+                -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+                -buffer_name ${name}_step_$round -net_name ${name}_step
+            incr raised
+        }
+    }
+    if {!$raised} {
         break
     }
-    set branch [expr {$lag > 0 ? "clk_core_top" : "clk_core_tiles"}]
-    set load [get_pins ${branch}_root/A]
-    set box [[$block findInst ${branch}_root] getBBox]
-    insert_buffer -buffer_cell $delay_master -net [get_nets -of_objects $load] -load_pins $load \
-        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-        -buffer_name ${branch}_delay_$step -net_name ${branch}_delay
+    incr added $raised
     estimate_parasitics -placement
-    set before $lag
-    set step_delay [expr {abs($before - ([mean_arrival $tile_pins] + $tile_insertion(mean) - [mean_arrival $top_pins]))}]
 }
-utl::info FLW 9123 [format "Clock after %d delay buffers: tile registers %.0f ps, top registers %.0f ps" \
-    $step $tile_registers $top_registers]
+set arrivals [lsort -real [lmap pin $top_pins {get_property $pin arrival_max_rise}]]
+set tile_arrivals [lmap pin $tile_pins {get_property $pin arrival_max_rise}]
+utl::info FLW 9128 [format "After %d step buffers: top registers %.0f to %.0f ps, tile pins %.0f to %.0f ps" \
+    $added [lindex $arrivals 0] [lindex $arrivals end] [tcl::mathfunc::min {*}$tile_arrivals] \
+    [tcl::mathfunc::max {*}$tile_arrivals]]
