@@ -56,4 +56,5 @@ export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/hallstatt_iso/supplies.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT)/flow/hallstatt_iso/tile_clock_route.tcl
 export POST_FILLCELL_TCL = $(PROJECT)/flow/hallstatt_iso/supplies.tcl

@@ -1,0 +1,63 @@
+# OUTER TILE CLOCKS
+# The outer tiles' clock pins face the row channels, 80 um from their drivers in the spine. The global
+# router took these nets around the inner tile, along the row channel and down the column channel on M4
+# to M6 (about 160 um), which made them 60 to 100 ps slower than the inner tiles' at SS. Their guides are
+# replaced by a straight M7 run over the inner tile, with via stacks at the channel and at the driver.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set rerouted 0
+foreach net [$block getNets] {
+    if {![string match u_tile_*_clock [$net getName]]} {
+        continue
+    }
+    set pin_guide ""
+    set driver_guide ""
+    foreach guide [$net getGuides] {
+        set layer [[$guide getLayer] getName]
+        set box [$guide getBox]
+        if {$layer eq "M1"} {
+            set driver_guide $box
+        }
+        if {$layer eq "M5" && [$box dy] > [$box dx] && $pin_guide eq ""} {
+            set tile_pin [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+            lassign [$tile_pin getAvgXY] found pin_x pin_y
+            if {$pin_y >= [$box yMin] && $pin_y <= [$box yMax]} {
+                set pin_guide $box
+            }
+        }
+    }
+    if {$pin_guide eq "" || $driver_guide eq ""} {
+        utl::error FLW 9131 "No pin or driver guide on [$net getName]"
+    }
+    set width [$driver_guide dx]
+    if {abs([$pin_guide yMin] - [$driver_guide yMin]) < 8 * $width} {
+        continue
+    }
+
+    # The channel cell is the pin guide's end nearer the driver.
+    if {[$pin_guide yMin] > [$driver_guide yMax]} {
+        set channel_low [$pin_guide yMin]
+    } else {
+        set channel_low [expr {[$pin_guide yMax] - $width}]
+    }
+    set channel [odb::new_Rect [$pin_guide xMin] $channel_low [$pin_guide xMax] [expr {$channel_low + $width}]]
+    set run_x1 [expr {min([$pin_guide xMin], [$driver_guide xMin])}]
+    set run_x2 [expr {max([$pin_guide xMax], [$driver_guide xMax])}]
+    set run_y1 [expr {min($channel_low, [$driver_guide yMin])}]
+    set run_y2 [expr {max($channel_low + $width, [$driver_guide yMax])}]
+    set run [odb::new_Rect $run_x1 $run_y1 $run_x2 $run_y2]
+
+    set boxes [list [list M5 $pin_guide] [list M5 $channel] [list M6 $channel] [list M7 $channel] [list M7 $run]]
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+        lappend boxes [list $layer $driver_guide]
+    }
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    foreach entry $boxes {
+        lassign $entry layer box
+        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $box 0
+    }
+    incr rerouted
+}
+utl::info FLW 9132 "Outer tile clock nets guided over the inner tiles on M7: $rerouted"

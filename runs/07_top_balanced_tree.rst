@@ -1,0 +1,83 @@
+Balanced top clock tree
+=======================
+
+The first flat estimate (run 12) put the top's registers between 475 and 759 ps at SS against the
+tiles' 505 to 553 ps, so the chip missed both the 595 ps insertion cap and the 100 ps skew cap. We
+reran only the clock-tree stage from the v3 placement, with 4 threads, until the structure held, and
+then took the whole top through the flow again.
+
+Cause
+-----
+
+The latest registers were the tower band registers in the north strip. Their three clock gates sat
+in the spine beside their enable logic, 150 um away, and the tree builder grew each gated subtree
+from there, so one gate's registers spread from 540 to 800 ps. The earliest were control registers
+on the free clock, which the builder had balanced against the gates' clock pins rather than against
+the gated registers. The tile pins spread by about 45 ps, because each column buffer reached its two
+outer tiles over about 150 um and its inner tiles over a few.
+
+Fix
+---
+
+* A clock gate whose registers lie in the other cell band is moved there, and a gate with registers
+  in both bands gets a copy in the second one (4 copies: the three tower band gates and one gather
+  gate). Copies share the gate's clock, enable and scan enable.
+* Every gate is an ICGx4, which drives the wire to its subtree without the BUFx12f that the v3 tree
+  put behind each ICGx1. This brought the common target 27 ps earlier.
+* Every tile has its own BUFx12f at the spine's edge below its clock pin, fed by the column buffer.
+* Registers that shared a clock net with buffers or gates get a leaf buffer of their own (205).
+* Early leaf buffers and tile drivers get BUFx4 step buffers ahead of their inputs until their
+  registers sit within half a step of a common target. Each step adds 25 to 35 ps at SS. The target
+  is the later of the top's 90th percentile and the latest tile's registers. The tiles are counted
+  at the mean of their Liberty clock tree paths less 30 ps, the offset that run 12 showed between
+  that mean and the extracted tile.
+* rst_n feeds the first reset stage and, through logic, the port-closing registers, which had 13 ps
+  of setup slack. Hold repair would not delay that shared net and stopped there with 1,840 endpoints
+  unrepaired (trials c2 and c3). The first stage now gets its own input buffer before repair.
+
+Trials at the clock-tree stage
+------------------------------
+
+Arrivals at SS with placement parasitics, clock wires at M5's resistance, from
+``clock_tree_synthesis`` and the project's hooks (before repair moves cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - top registers
+     - tile pins
+     - hold buffers
+   * - v3
+     - run 11 tree
+     - 507 to 802 ps
+     - 311 to 359 ps
+     - 5,300
+   * - c1
+     - gates into their band
+     - 457 to 576 ps
+     - 243 to 290 ps
+     - 3,326
+   * - c3
+     - tile drivers, steps
+     - 459 to 601 ps
+     - 353 to 372 ps
+     - 21, repair stopped at rst_n
+   * - c6
+     - leaf buffers, rst_n buffer
+     - 568 to 609 ps
+     - 354 to 379 ps
+     - 1,463
+   * - c7
+     - ICGx4 without driver
+     - 538 to 584 ps
+     - 321 to 354 ps
+     - 1,750
+
+A trial between c6 and c7 read tile views that a date-based make rule had rebuilt from the tile's
+placed database, whose Liberty gives a clock tree path of 0 to 1,618 ps. That trial and the first
+start of the new top run were discarded. The tile views now default to the final database.
+
+The die now ends one row above the core, because the strip's top rail is centred on the core's edge
+and overhung the die by 9 nm (GRT-0041 in run 11).
