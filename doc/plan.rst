@@ -409,25 +409,32 @@ from the clock pin to any flop, tiles included, with skew within 100 ps. We plan
 450 ps at SS at each flop and skew under 60 ps, which leaves 145 ps of the cap
 for repair and derate.
 
-- A tile's own tree is expected at 180 to 230 ps from its clock pin.
-- The top's tree runs from the west pin along the spine to its centre. This
-  trunk is routed on M7 with a non-default rule (double width and spacing),
-  since the cap leaves the top's tree little depth.
-- From the trunk the tree is balanced to each tile's clock pin at 450 ps less
-  that tile's own insertion (220 to 270 ps), and to the top's flops at 450 ps.
-  The top's flops therefore get the extra delay, near their leaves.
+- A tile's own tree was expected at 180 to 230 ps from its clock pin. The
+  signed-off tile's Liberty gives 226 to 277 ps at SS, and flat timing puts its
+  registers about 224 ps after the pin.
+- A buffer at the west pin drives a trunk along the spine to two branch
+  buffers at its centre, one for the top's registers and gates and one for the
+  tiles. The tile branch is built by script. A column buffer in the spine feeds
+  one BUFx12f a tile at the spine's edge, below that tile's clock pin.
+- The outer tiles' pins face the row channels, 80 um from their drivers. Their
+  nets are guided onto M7 straight over the inner tile, because the global
+  router took them around it on M4 to M6 and they came 60 to 100 ps late.
+- The top's branch is built by the tree builder. A clock gate whose registers
+  lie in the other cell band is moved or copied there, and every gate is an
+  ICGx4 that drives its own subtree.
+- After the tree, registers that share a net with buffers or gates get a leaf
+  buffer of their own. Step buffers then go ahead of every early leaf buffer and
+  tile driver until their registers sit within half a step (about 15 ps) of a
+  common target, the top's 90th percentile at SS.
 - Clock gates are instances of ``iso_clock_gate`` only, which wraps the kit's
-  ICGx1 with its test enable on ``scan_en``. They sit on the tower columns (10 a
-  tile, 160 flops each), on the data registers of each pipeline stage (enabled
-  by valid), on the configuration registers and on the FIFO entries. Control
-  flops, the tile's query register and its load input stage run on the free
-  clock. The top's port registers (the lane skid entries and the north strip
-  register) load through a flop enable on the free clock, because their enables
-  come from ``cand*_valid`` and ``tower_valid``, and a gate there missed setup by
-  54 ps at the top's first global route.
-- Each gate is placed beside the registers it drives and is a leaf of the
-  tree, with a small tree of its own behind it. Its enable has the 580 ps budget
-  above and comes from a register of its own level.
+  ICGx1 with its test enable on ``scan_en`` (the top's flow resizes them). They
+  sit on the tower columns (10 a tile, 160 flops each), on the data registers of
+  each pipeline stage (enabled by valid), on the configuration registers and on
+  the FIFO entries. Control flops, the tile's query register and its load input
+  stage run on the free clock. The top's port registers (the lane skid entries
+  and the north strip register) load through a flop enable on the free clock,
+  because their enables come from ``cand*_valid`` and ``tower_valid``, and a
+  gate there missed setup by 54 ps at the top's first global route.
 
 The flow's SDC leaves ``scan_en`` free, because OpenSTA passes no edge through an
 ICG whose test enable is held at 1, and shift paths behind gates would then get
@@ -641,6 +648,15 @@ The minimum length follows from the distribution depth and what it must clear.
 
 The specification's minimum is 8 edges with ``rst_n`` low, one over that count.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``16fabf6``, the last change to ``rtl/`` (the port
+registers load through flop enables). The routed runs of both levels and the
+coverage of the bench (100% of lines and branches at both levels) called for no
+further change. A later RTL change needs a reason from a report, a review or a
+failing test, and CI runs the bench, coverage and mutants on every landing.
+
 Known risks
 -----------
 
@@ -651,8 +667,8 @@ Known risks
   congestion at its first global route, before the top.
 - The latency bound leaves three spare stages, which closure may spend on the
   spine and nowhere else.
-- The insertion cap leaves the top's tree little depth, hence the M7 trunk. The
-  tree builder balances gated branches against free ones only coarsely, so skew
-  is checked flat after each tree.
+- The insertion cap leaves the top's tree little depth. The tree builder
+  balances gated branches against free ones only coarsely, so the flow balances
+  leaves itself and skew is checked flat after each tree.
 - Moving cells off SLVT reopens paths that closed on leakier cells. Vt recovery
   runs on the routed database, and the result is timed again.

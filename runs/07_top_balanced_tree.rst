@@ -81,3 +81,45 @@ start of the new top run were discarded. The tile views now default to the final
 
 The die now ends one row above the core, because the strip's top rail is centred on the core's edge
 and overhung the die by 9 nm (GRT-0041 in run 11).
+
+New top run (runs 14 and 15)
+----------------------------
+
+The top was run again from synthesis on the signed-off tile's views (placement with 8 threads,
+later stages with 12). The floorplan script gave a die of 240.2 by 339.4 um. Global route of run 14
+closed setup at +0.6 ps (0 TNS) and hold at +10 ps after 441 hold buffers, with 415,549 um of wire
+and no overflow.
+
+Flat clock estimate at global route (``scripts/flat_timing.sh``, the top's estimated global-route
+parasitics, the signed-off tile's extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - top registers, SS
+     - inner tiles, SS
+     - outer tiles, SS
+     - flat setup SS
+     - flat hold FF
+   * - 14
+     - 529 to 578 ps
+     - 567 to 627 ps
+     - 636 to 727 ps
+     - -75.9 ps
+     - -18.3 ps
+   * - 15
+     - 528 to 578 ps
+     - 527 to 583 ps
+     - 608 to 692 ps
+     - -186.6 ps
+     - -12.4 ps
+
+Run 14 showed two faults. The tiles' registers sat 224 ps after their pins, not 222 ps less 30 as
+the tree had assumed, so every tile came about 45 ps after the top. The outer tiles' clock nets
+were routed around the inner tiles on M4 to M6 (about 160 um, 30 fF), and their pins came 60 to
+100 ps after the inner tiles' with 180 to 300 ps slews. Run 15 counts the tiles 20 ps after their
+Liberty mean, which put the inner tiles on the top's registers, and its detailed route guides the
+six outer nets onto M7 straight over the inner tile. The global-route estimate still carries the
+old detour on those six nets, so its outer tiles and its setup figure are not those of the routed
+top; the routed figures are below.

@@ -151,3 +151,25 @@ the figure was not taken at that stage.
      -
      - 34,345 flops
      - ``06_top_clock_tree.rst``
+   * - 13
+     - top, v3 placement
+     - clock tree trials c1 to c7
+     - -0.1 to +0.8 ps
+     - 0
+     - +10 ps after repair
+     -
+     -
+     -
+     - top registers 538 to 584 ps at best
+     - ``07_top_balanced_tree.rst``
+   * - 14
+     - top, balanced tree
+     - global route
+     - +0.6 ps
+     - 0
+     - +10.0 ps
+     - 0
+     -
+     -
+     -
+     - ``07_top_balanced_tree.rst``

@@ -83,9 +83,11 @@ foreach pin [all_registers -clock_pins] {
 # which add 25 to 35 ps each at SS without touching the leaf's wiring, until its registers sit within half
 # a step of a common target. Registers that share a net with buffers or gates first get a leaf buffer of
 # their own. The target is the later of the top's 90th percentile and the latest tile's registers.
-# Flat timing with the extracted tile (run 12) put the tiles' registers 30 ps before the mean of the
-# Liberty's clock tree paths, at the top's placement estimate, so the tiles are counted with that offset.
-set tile_offset -30.0
+# The tiles are counted 20 ps after the mean of their Liberty clock tree paths. In the flat estimate at
+# global route of run 14 the tiles' registers sat 224 ps after their pins, the top's registers 30 ps
+# before this placement estimate, and the outer tiles' M7 runs add about 15 ps, so this offset centres the
+# tiles' registers on the top's.
+set tile_offset 20.0
 set step_master BUFx4_ASAP7_75t_R
 proc leaf_drivers {} {
     set drivers {}
