@@ -123,3 +123,46 @@ Liberty mean, which put the inner tiles on the top's registers, and its detailed
 six outer nets onto M7 straight over the inner tile. The global-route estimate still carries the
 old detour on those six nets, so its outer tiles and its setup figure are not those of the routed
 top; the routed figures are below.
+
+Routed run 15 and its sign-off
+------------------------------
+
+Run 15 was detail-routed clean: 7,686, 1,023, 836, 68, 33, 33 and 0 markers after iterations 0 to 6,
+in 60 min with 12 threads. The six outer tile clock nets took the M7 guides. The whole sign-off of
+its GDS took 21 min with 8 jobs (drc alone 21 min of it) and failed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1263 s
+   PASS  lvs          7 of 7 items passed, 230 s
+   PASS  routing      6 of 6 items passed, 121 s
+   ERROR equiv        ... Cannot add cell `\clk_core_tiles_column_0' because a signal with the same
+                      name was already created
+   FAIL  electrical   slew/func/SS: 387 pins over; worst place3759/A 0.5134 ns (at most 0.32)
+                      port_buffers: 7 ports meet logic with no buffer or pad between: scan_out[1] ...
+   OPEN  slack        setup/func/SS: -0.098308 ns, u_tower_input.g_band[2].data[64]$_DFF_P_/QN to
+                      u_tile_11/load_data[64]; 24 of 9606 endpoints miss
+                      hold/func/FF: -0.039892 ns, tower_valid to u_tower_input.strip_column[2]
+   OPEN  clocks       port_skew/func/SS/clk_core: 0.060294 ns (at most 0.0446),
+                      u_tower_input.strip_data[40]$_DFFE_PP_/CLK at 0.6035, mean 0.5432
+   FAIL  levels       build/signoff/iso_tile/report.json says PASS, but changed since:
+                      rtl/iso_lane_input.sv, rtl/iso_tower_input.sv
+
+Causes, in the order they were fixed:
+
+* The tile branch named a column buffer and its net alike, which the netlist cannot hold, so every
+  check that reads the final netlist stopped (equiv, rtl, structure, crossings, gatesim, power, ir)
+  and the three column nets lost their parasitics. The nets are now ``clk_core_column_N``.
+* The scan chains end on ports that the RTL ties low, which had no port buffer, so a chain's last flop
+  drove its port and logic together. Every output port now gets a buffer of its own after the tree.
+* The strip-to-tile buses were repaired at global route against routes shorter than the detailed
+  ones: a BUFx3 drove 79 fF to four tiles with a 1.2 ns slew at the far end. The flow now repairs
+  with 40 ps of setup margin and 30% slew and 20% capacitance margins.
+* The strip's port registers came 60 ps after the registers' mean, because the clock nets from the
+  spine took the channels on M4 and M5 as the outer tiles' had. Clock nets now take M6 and M7 only.
+* The tile's sign-off record predates the last RTL change (the top's port registers); the tile was
+  signed off again on its unchanged GDS.
+
+A timing ECO on the routed database (repair on extracted parasitics, then incremental routing) was
+tried first. Its detailed route reported 192,138 markers at 20% of its first iteration and was
+stopped, and the fixes above went into the flow instead.

@@ -12,6 +12,8 @@ export TOP_SDC = $(SDC_FILE)
 TOP_TILE_VIEWS ?= $(PROJECT)/build/iso_tile/views
 export ADDITIONAL_LEFS = $(TOP_TILE_VIEWS)/iso_tile.lef
 export ADDITIONAL_LIBS = $(TOP_TILE_VIEWS)/iso_tile_ss.lib
+TOP_TILE_GDS ?= $(PROJECT)/build/iso_tile/results/asap7/iso_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TOP_TILE_GDS)
 
 # LIBRARIES
 # RVT comes first, so flops, ties and clock buffers are RVT. The Makefile keeps SLVT out of synthesis.
@@ -53,8 +55,16 @@ export PRE_CTS_TCL = $(PROJECT)/flow/hallstatt_iso/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/hallstatt_iso/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Repair at global route left 98 ps of setup and 387 slew misses for the routed layout, nearly all on the
+# strip-to-tile buses, whose detailed routes read longer than their global routes. A setup margin of 40 ps
+# stopped hold repair after 17 buffers, so the margins are on slew and load only.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 # ROUTING
+# Clock nets take M6 and M7. On M4 and M5 the global router sent the nets from the spine to the strip and
+# to the outer tiles down the channels, and the strip's port registers came 60 ps after the registers' mean.
+export MIN_CLK_ROUTING_LAYER = M6
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/hallstatt_iso/supplies.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT)/flow/hallstatt_iso/tile_clock_route.tcl
 export POST_FILLCELL_TCL = $(PROJECT)/flow/hallstatt_iso/supplies.tcl

@@ -38,6 +38,47 @@ foreach port [$block getBTerms] {
 utl::info FLW 9130 "Port registers given their own input buffer: $isolated"
 estimate_parasitics -placement
 
+# OUTPUT PORT BUFFERS
+# Scan chains end on ports that the RTL tied low and that therefore got no port buffer, so the last flop of
+# a chain drove its port and functional logic together. Each output port whose net has other loads, or
+# whose driver is not a buffer, gets a buffer of its own beside the port.
+set buffered 0
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set net [$port getNet]
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            incr loads
+        }
+    }
+    if {$driver ne "" && $loads == 0 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set name [string map {[ _ ] {}} [$port getName]]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_port_buffer]
+    set output [odb::dbNet_create $block ${name}_port]
+    $port disconnect
+    $port connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set box [$port getBBox]
+    $buffer setLocation [expr {min(max([$box xMin], 0), [[$block getCoreArea] xMax] - [$buffer_master getWidth])}] \
+        [expr {min(max([$box yMin] - 4 * [$buffer_master getHeight], 0), [[$block getCoreArea] yMax] - [$buffer_master getHeight])}]
+    $buffer setPlacementStatus PLACED
+    incr buffered
+}
+global_connect
+detailed_placement
+utl::info FLW 9133 "Output ports given a buffer of their own: $buffered"
+estimate_parasitics -placement
+
 # REPAIR
 # Scan hops and port registers took about 1,800 hold buffers on the balanced tree, and 5,300 on the first
 # tree, which is more than the default fifth of the design allows.

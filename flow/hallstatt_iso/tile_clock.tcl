@@ -23,7 +23,7 @@ foreach iterm [$branch getITerms] {
 set column 0
 foreach x [lsort -integer [dict keys $columns]] {
     set buffer [odb::dbInst_create $block $buffer_master clk_core_tiles_column_$column]
-    set net [odb::dbNet_create $block clk_core_tiles_column_$column]
+    set net [odb::dbNet_create $block clk_core_column_$column]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $branch
     [$buffer findITerm Y] connect $net
