@@ -268,7 +268,10 @@ and checked against the change's own trial database at global route and against 
        repeater and -11.8 ps of setup at SS.
      - serious
      - Each bus part is given guides straight down its column on M7 before detailed route
-       (``flow/hallstatt_iso/bus_route.tcl``), as the outer tiles' clock nets already were.
+       (``flow/hallstatt_iso/bus_route.tcl``), as the outer tiles' clock nets already were. With a
+       corridor of three gcells the runs shared tracks over the tiles, and the route stopped at 172
+       violations (run 21); with one gcell column of its own for each run it ended at 0 (run 23, record
+       15).
      - the closing run: flat timing at SS on the load endpoints and sign-off's electrical check
    * - R2
      - A row channel gets an M6 strap pair of VDD and VSS only if the pair falls in its 4 um band. With

@@ -418,6 +418,15 @@ which one band needs 164. The global router models M7 over a tile as blocked,
 so each part of a bus is given its guides straight down the column on M7
 before detailed route (``flow/hallstatt_iso/bus_route.tcl``).
 
+Over a tile M7 is the top's only layer, so a run there can't step sideways, and
+the router can't part two runs that track assignment put on one track. Each run
+is therefore given one gcell column of its own: its pin's, or the nearest with
+room, in the order of the pins, where a column's room is half of its M7 tracks
+that keep the 72 nm wide-metal spacing from the straps. A strap and its spacing
+block 0.69 um, more than a gcell, so the columns under the straps hold no run;
+191 of the 1,956 runs stand beside their pin's column, and step over on M6 at
+the tile's edge.
+
 A bus is repeated in each band of rows it crosses, directly under its wire: the
 north row channel, a 2.16 um band on the spine's centre line, and the south row
 channel. Each part then spans one tile row and its pins, 75 to 90 um. The

@@ -263,3 +263,15 @@ the figure was not taken at that stage.
      - die 81,519
      - 11,840 synthesized
      - ``14_closing_run.rst``
+   * - 23
+     - top, run 21's global route, each bus run down one M7 gcell column of its own (``2c1c184``); 14
+       threads
+     - detailed route to the end
+     - -
+     - -
+     - -
+     - 0
+     - 0 after iteration 11 (10,945 after iteration 0, 52 after iteration 5); 75 min
+     - die 81,519
+     - 11,840 synthesized
+     - ``15_m7_columns.rst``
