@@ -128,6 +128,16 @@ equal those of the unchanged RTL in every cycle. Inside, the band-2 select diffe
 cycles of a run, and the active ``rho`` and ``alpha`` differ in up to 128. Both survivors stay within
 the bars, which allow 4 of 30 and 6 of 20.
 
+An assertion in the RTL would be allowed. The two that would catch them are that a band's load
+register changes only two edges after a beat of its own band, and that ``config_copy`` is high only
+16 cycles after the sequencer leaves QUERY. Both need concurrent assertions with ``$past``, and the
+tools that read the RTL reject them. On a small module with one such property (not on the RTL
+itself), Yosys's slang frontend, as the synthesis reads it, stops with
+``error: encountered unsupported SVA feature``, and Icarus 13, which runs the four-state check, stops
+with ``syntax error`` and ``Error in property_spec of concurrent assertion item`` even on a property
+without ``$past``. An immediate assertion would need registers of its own to hold the history, which
+changes the design. The two survivors therefore stay, with no test that catches them.
+
 A hand-made set of 19 control mutants was also run on scratch copies of the RTL while the bench was
 written. 17 were caught. The two survivors moved the copy from 16 to 15 cycles and removed the drain
 counter before LOAD. Both only change internal margins, because the tower-load path to the tile
