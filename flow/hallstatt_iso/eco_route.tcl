@@ -235,7 +235,10 @@ foreach net [dict values $eco_nets] {
     }
 }
 utl::info FLW 9167 "ECO nets to route again: [dict size $eco_nets]"
-global_route -end_incremental
+# The global router gives M7 over the tiles no room, and the load buses' runs are routed there, so it
+# reads the routed top as congested (GRT-0116 in the closing run) and would stop. It routes only the
+# nets without wires here, and their detailed route is checked below.
+global_route -end_incremental -allow_congestion
 global_connect
 
 # 3. INCREMENTAL ROUTE
