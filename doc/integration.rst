@@ -432,6 +432,87 @@ chip's timing of the block on them is optimistic at every input that sees a slow
 delay of the block's input buffer at that slew. ``scripts/model_vs_flat.sh`` times the tiles' worst
 paths on the views and flat, and gives each path's gap with its causes.
 
+The block's views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/top_model_vs_flat.sh`` compares the views of ``hallstatt_iso`` with flat timing at the
+block's ports, as ``scripts/model_vs_flat.sh`` does at the tiles' pins. The view is timed as the chip
+will time it, as one instance of the ``hallstatt_iso`` cell in a wrapper under the hand-off SDC of
+``func`` at the corner. That SDC refers every port delay to a register inside the block, so the script
+moves each delay onto the wrapper's port by the register's arrival that the SDC's header gives. The same
+ports are timed flat on the top's netlist with the tiles' netlists and the SPEF of the top and of every
+tile, under the same SDC. For the 20 worst ports of each group, by the worse slack of the two, the
+difference is split into its causes: the top alone, with the tiles' views, is timed as
+``write_timing_model`` times it, which gives every written check back, and the flat chip's conditions
+are added one at a time. A run of both corners takes about 10 minutes on one thread.
+
+On run 19's hand-off views (commit ``bfa1ae7``) the view is optimistic at every port timed in both, in
+both checks. Differences are the flat slack less the view's.
+
+.. list-table:: The views of ``hallstatt_iso`` against flat timing, run 19 (ps)
+   :header-rows: 1
+   :widths: 18 8 16 16 14 14
+
+   * - ports
+     - timed
+     - worst slack on the view
+     - worst slack flat
+     - difference, 20 worst ports
+     - difference, every port
+   * - inputs, setup at SS
+     - 270
+     - +39.3 (``res1_ready``)
+     - +9.5 (``tower_valid``)
+     - -46.6 to -25.8
+     - -46.6 to -25.8
+   * - outputs, setup at SS
+     - 55
+     - +165.7 (``tower_ready``)
+     - +156.5 (``tower_ready``)
+     - -10.6 to -8.8
+     - -10.6 to -8.6
+   * - inputs, hold at FF
+     - 270
+     - +32.2 (``cand1_valid``)
+     - +11.2 (``tower_data[107]``)
+     - -24.1 to -20.9
+     - -26.9 to -20.5
+   * - outputs, hold at FF
+     - 55
+     - +66.5 (``res0_data[5]``)
+     - +51.6 (``res0_data[5]``)
+     - -15.7 to -13.3
+     - -17.1 to -12.2
+
+The causes, over the 20 worst ports of each group:
+
+- Derates. The view's checks are written without derates, and the SDC's 5% reaches the view's arcs but
+  not its checks. This costs 27.6 to 46.0 ps of setup at SS and 18.6 to 22.2 ps of hold at FF into the
+  block. At ``tower_valid`` the view's check holds the capture clock at 516.3 ps behind the pin, where
+  the flat chip's early clock arrives at 496.6 ps.
+- Early clock-to-output. The fast view holds only the late clock-to-output, which the chip also reads
+  for hold, so hold at FF out of the block is 15.7 to 18.1 ps optimistic.
+- Clock edge at ``clk_core``. The view is timed from an ideal clock edge, and the SDC's BUFx2 gives 18
+  to 22 ps at SS and 9.5 to 11 ps at FF. The block's tree is later by it, which at SS gains 6.6 ps into
+  the block and costs 8.5 ps out of it, and at FF costs 3.3 ps of hold into the block and gains 2.8 ps
+  out of it.
+- Edge at the data inputs. With the BUFx2 of the budgets the inputs see 11 to 18 ps at SS and 4.6 to
+  5.5 ps at FF, against the view's ideal edge. This costs 2.7 to 6.7 ps of setup and gains 1.1 to 1.5 ps
+  of hold. A slower driver in the chip would cost more.
+
+The other shares are under 2.5 ps: the clock at the block's pin (1.9 ps earlier flat at SS), the view's
+arcs at the port's load (0.4 to 2.3 ps, the most at ``cand0_ready`` and ``cand1_ready``, whose pins
+carry 3.2 and 3.4 fF in the view on top of the 10 fF load; whether this counts wire twice was not
+traced), and the flat path's own register (up to 1.7 ps). ``scan_out[7:0]`` is timed on the view only,
+because in ``func`` the block holds it at 0 through ``scan_en``, while the view, written with
+``scan_en`` free, keeps its clock-to-output arcs.
+
+The chip's timing of the block on these views is therefore optimistic at every port, by up to 47 ps of
+setup at SS and 27 ps of hold at FF, and the flat figures are the measure at the ports. The second pass
+that the flow has for the tile's views (checks with the derates and the fast view's early
+clock-to-output, behind ``VIEW_PIN_SLEWS``) is not applied to the top's views. TT, ``shift``, setup at
+FF and hold at SS were not compared.
+
 Clock
 -----
 

@@ -182,6 +182,12 @@ These cover what sign-off does not measure, and each was seen to fail on a delib
      - the 20 worst paths into and out of the tiles at SS and FF, on the tile's views and flat, with
        each path's gap split by stage (a table; it fails only when it cannot run)
      - a missing top SPEF, a truncated top SPEF
+   * - ``scripts/top_model_vs_flat.sh``
+     - the 20 worst ports of ``hallstatt_iso`` in each direction, setup at SS and hold at FF, on the
+       block's hand-off views in a one-instance wrapper and flat, with each port's gap split by cause (a
+       table; it fails only when it cannot run). It shares its sessions and procedures with
+       ``scripts/model_vs_flat.sh`` (``scripts/model_common.sh`` and ``.tcl``)
+     - an SS view truncated to 3,000 lines
    * - ``scripts/check_views.sh``
      - every hand-off view read into OpenROAD: LEF and Liberty, both netlists linked, SPEF annotation,
        SDC read without a warning, GDS cells and outline, corner order of the models

@@ -55,6 +55,15 @@ broken_handoff() {
             build/signoff_logs/broken_handoff/iso_tile/iso_tile_ss.spef >/dev/null
 }
 
+# The top's SS view cut short must stop the model comparison at its Liberty, and nowhere else.
+truncated_top_view() {
+    mkdir -p build/signoff_logs/truncated_view &&
+        head -n 3000 build/handoff/hallstatt_iso/hallstatt_iso_ss.lib >build/signoff_logs/truncated_view/hallstatt_iso_ss.lib &&
+        ! scripts/top_model_vs_flat.sh --model-lib build/signoff_logs/truncated_view/hallstatt_iso_{lower}.lib \
+            --runs SS:max --out build/signoff_logs/top_model_fault >build/signoff_logs/top_model_fault.log 2>&1 &&
+        grep 'SS model: FAIL read_liberty' build/signoff_logs/top_model_fault.log
+}
+
 # A logic cell planted in a row channel must fail the floorplan check.
 planted_channel_cell() {
     openroad -python -exit tests/faults/plant_channel_cell.py $top/6_final.odb build/signoff_logs/planted.odb || return 1
@@ -89,6 +98,8 @@ step clock-insertion scripts/clock_insertion.sh
 step model-vs-flat scripts/model_vs_flat.sh
 step model-vs-flat-fault expect_failure scripts/model_vs_flat.sh --top-spef build/signoff_logs/no_such_{corner}.spef \
     --out build/signoff_logs/model_vs_flat_fault
+step top-model-vs-flat scripts/top_model_vs_flat.sh
+step top-model-vs-flat-fault truncated_top_view
 step tile-vt openroad -python -exit scripts/vt_mix.py $tile/6_final.odb
 step top-vt openroad -python -exit scripts/vt_mix.py $top/6_final.odb
 step handoff-views scripts/check_views.sh --jobs "$cores" --out build/check_views build/handoff

@@ -1,57 +1,9 @@
 # Run by scripts/model_vs_flat.sh, one step a session, with its settings in MODEL_* variables.
 # A problem is printed as a MODEL-FAIL line and ends the session with exit 1.
 
-proc fail {message} {
-    puts "MODEL-FAIL $message"
-    exit 1
-}
-
-proc setting {name} {
-    if {![info exists ::env(MODEL_$name)]} { fail "MODEL_$name is not set" }
-    return $::env(MODEL_$name)
-}
-
-proc readable {path} {
-    if {![file isfile $path] || ![file readable $path]} { fail "missing file $path" }
-    return $path
-}
-
-proc ps {value} {
-    if {$value eq ""} { return - }
-    return [format %.1f $value]
-}
-
-proc write_rows {path header rows} {
-    set file [open $path.part w]
-    puts $file [join $header \t]
-    foreach row $rows { puts $file [join $row \t] }
-    close $file
-    file rename -force $path.part $path
-}
-
-proc read_rows {path} {
-    set file [open [readable $path]]
-    set lines [split [string trimright [read $file] \n] \n]
-    close $file
-    set header [split [lindex $lines 0] \t]
-    set rows {}
-    foreach line [lrange $lines 1 end] {
-        set fields [split $line \t]
-        if {[llength $fields] != [llength $header]} { fail "$path: a row of [llength $fields] fields under a header of [llength $header]" }
-        set row {}
-        foreach key $header value $fields { dict set row $key $value }
-        lappend rows $row
-    }
-    return $rows
-}
-
-set step [setting STEP]
-set work [setting WORK]
-file mkdir $work
+source [file join [file dirname [file normalize [info script]]] model_common.tcl]
 if {$step ne "table"} {
-    set side [setting SIDE]
     set tile_cell [setting TILE_CELL]
-    if {$side ni {max min}} { fail "side $side is neither max nor min" }
     set check_name [expr {$side eq "max" ? "setup" : "hold"}]
 }
 
@@ -59,27 +11,11 @@ if {$step ne "table"} {
 # The Liberty view is read in OpenROAD from LEF and Verilog, so that sign-off's port budgets, which leave
 # the block masters out of the mean clock arrival, come out as in sign-off. The flat chip is read in
 # OpenSTA as scripts/flat_timing.sh reads it.
-proc read_parasitics {path {instance ""}} {
-    set divider [lindex [exec grep -m1 {^\*DIVIDER} [readable $path]] 1]
-    sta::set_path_divider $divider
-    if {$instance eq ""} {
-        set status [catch { read_spef $path } message]
-    } else {
-        set status [catch { read_spef -path $instance $path } message]
-    }
-    sta::set_path_divider /
-    if {$status} { fail "read_spef $path: $message" }
-}
-
 proc read_all_parasitics {view} {
     read_parasitics [setting TOP_SPEF]
     if {$view eq "flat"} {
         foreach instance $::tiles { read_parasitics [setting TILE_SPEF] $instance }
     }
-}
-
-proc quiet_liberty {} {
-    if {[info commands suppress_message] ne ""} { suppress_message STA 1212 } else { suppress_msg 1212 }
 }
 
 proc load_chip {view} {
@@ -95,20 +31,8 @@ proc load_chip {view} {
     }
     read_verilog [readable [setting TOP_NETLIST]]
     link_design [setting TOP]
-
-    set unlinked {}
-    set iterator [sta::leaf_instance_iterator]
-    while {[$iterator has_next]} {
-        set instance [$iterator next]
-        if {[$instance liberty_cell] eq "NULL"} { lappend unlinked [get_full_name $instance] }
-    }
-    $iterator finish
-    if {[llength $unlinked]} { fail "[llength $unlinked] instances without a cell, first [lrange $unlinked 0 4]" }
-
-    set ::tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $::tile_cell" *] { get_full_name $cell }]]
-    if {[llength $::tiles] != [setting TILE_COUNT]} {
-        fail "[llength $::tiles] instances of $::tile_cell, [setting TILE_COUNT] expected"
-    }
+    check_linked
+    find_tiles
     read_all_parasitics $view
 
     # The SDC asks for clock arrivals, after which the timer keeps each net's reduced model, so the
@@ -125,18 +49,7 @@ proc load_chip {view} {
     sta::set_recovery_removal_checks_enabled 1
     sta::set_gated_clk_checks_enabled 1
     read_all_parasitics $view
-
-    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-    if {![regexp {Found (\d+) unannotated drivers} $annotation]} { fail "report_parasitic_annotation gave no count" }
-    set unannotated 0
-    foreach line [split $annotation \n] {
-        set name [string trim $line]
-        if {$name eq "" || [string match Found* $name]} continue
-        set pin [get_pins -quiet $name]
-        if {$pin eq "" || [$pin net] eq "NULL"} continue
-        if {[llength [sta::net_load_pins [$pin net]]]} { incr unannotated }
-    }
-    if {$unannotated > [setting UNANNOTATED_LIMIT]} { fail "$unannotated loaded drivers lack parasitics in the $view view" }
+    check_annotation $view
 
     set references {}
     if {[array exists ::clock_arrival::chosen]} {
@@ -308,15 +221,6 @@ proc read_report {text} {
     return $path
 }
 
-proc path_text {args} {
-    sta::redirect_string_begin
-    set status [catch { report_checks -path_delay $::side -format full_clock_expanded -fields {slew cap input_pins} -digits 3 {*}$args } message]
-    set text [sta::redirect_string_end]
-    if {$status} { fail "report_checks $args: $message" }
-    if {[string match "*No paths found*" $text]} { fail "no path for report_checks $args" }
-    return $text
-}
-
 proc first_index {entries mode name {from 0}} {
     for {set index $from} {$index < [llength $entries]} {incr index} {
         set pin [dict get [lindex $entries $index] pin]
@@ -325,24 +229,6 @@ proc first_index {entries mode name {from 0}} {
         if {$mode eq "prefix" && [string equal -length [string length $name] $name $pin]} { return $index }
     }
     return -1
-}
-
-proc last_pin {entries} {
-    for {set index [expr {[llength $entries] - 1}]} {$index >= 0} {incr index -1} {
-        if {[dict get [lindex $entries $index] pin] ne ""} { return $index }
-    }
-    return -1
-}
-
-proc delay_of {entries what} {
-    set sum 0.0
-    foreach entry $entries { if {[dict exists $entry what] && [dict get $entry what] eq $what} { set sum [expr {$sum + [dict get $entry delay]}] } }
-    return $sum
-}
-
-proc at {entries index key} {
-    if {$index < 0} { fail "a path pin was not found" }
-    return [dict get [lindex $entries $index] $key]
 }
 
 # The stages of one path through tile pin TILE/PORT. For an input: launch latency, the top's data to the
@@ -502,10 +388,7 @@ proc time_paths {view chosen} {
         puts $reports "# $rank $direction $tile/$port\n$text"
         set row [stages $view $direction $tile $port $text]
         dict set row rank $rank
-        lappend rows [lmap field $::path_fields {
-            set value [dict get $row $field]
-            expr {[string is double -strict $value] && $field ne "rank" ? [format %.3f $value] : $value}
-        }]
+        lappend rows [path_row $::path_fields $row]
     }
     close $reports
     write_rows $::work/${view}_paths.tsv $::path_fields $rows
@@ -527,16 +410,9 @@ proc tile_margin {row side {end ""}} {
         if {![string is double -strict $arrival]} { fail "no arrival at [get_full_name $pin]" }
         return $arrival
     }
-    set options [list -path_delay $side -[dict get $row pin_edge]_from [get_ports $port] -group_path_count 100 -endpoint_path_count 1]
-    if {$end ne ""} { lappend options -to [get_pins $end] }
-    foreach path [find_timing_paths {*}$options] {
-        if {![$path is_check]} continue
-        set arrival [$path data_arrival_time]
-        set clock [$path target_clk_delay]
-        set margin [expr {$side eq "max" ? $arrival - $clock + [$path margin] : $clock - $arrival + [$path margin]}]
-        return [expr {$margin * 1e12}]
-    }
-    fail "no register check from $port"
+    set found [register_check $side [dict get $row pin_edge] $port [expr {$end eq "" ? "" : [get_pins $end]}]]
+    if {![llength $found]} { fail "no register check from $port" }
+    return [lindex $found 0]
 }
 
 proc condition {row slews clock} {
@@ -636,11 +512,6 @@ proc share {side direction stage difference} {
     return [expr {$sign * $difference}]
 }
 
-proc number {value} {
-    if {$value eq "" || $value eq "-"} { return - }
-    return [format %.1f $value]
-}
-
 proc tabulate {} {
     set causes {model path parasitics pin_slew clock_slew derate rest driver top clock crpr check}
     set text {}
@@ -673,10 +544,10 @@ proc tabulate {} {
                 foreach view {liberty flat} entry [list $model $row] {
                     lappend text [format {%-4s %-24s %-7s %8s %7s %7s %6s %5s %6s %6s %7s %7s %7s %7s %5s  %s -> %s} \
                         [expr {$view eq "liberty" ? $rank : ""}] [expr {$view eq "liberty" ? $pin : ""}] $view \
-                        [number [dict get $entry slack]] [number [dict get $entry launch]] [number [dict get $entry top]] \
-                        [number [dict get $entry slew]] [number [dict get $entry load]] [number [dict get $entry tile_data]] \
-                        [number [dict get $entry tile_clock]] [number [dict get $entry check]] [number [dict get $entry tile_part]] \
-                        [number [dict get $entry at_tile]] [number [dict get $entry capture]] [number [dict get $entry crpr]] \
+                        [ps [dict get $entry slack]] [ps [dict get $entry launch]] [ps [dict get $entry top]] \
+                        [ps [dict get $entry slew]] [ps [dict get $entry load]] [ps [dict get $entry tile_data]] \
+                        [ps [dict get $entry tile_clock]] [ps [dict get $entry check]] [ps [dict get $entry tile_part]] \
+                        [ps [dict get $entry at_tile]] [ps [dict get $entry capture]] [ps [dict get $entry crpr]] \
                         [dict get $entry start] [dict get $entry end_pin]]
                     lappend stage_rows [list $corner $check $direction $rank $pin $view {*}[lmap key {slack launch top slew load tile_data tile_clock check tile_part at_tile capture crpr start end_pin} { dict get $entry $key }]]
                 }
@@ -709,9 +580,9 @@ proc tabulate {} {
                 set difference [expr {[dict get $row slack] - [dict get $model slack]}]
                 set sum 0.0
                 foreach name $causes { set sum [expr {$sum + [dict get $values $name]}] }
-                lappend cause_rows [list $corner $check $direction $rank $pin [number [dict get $model slack]] [number [dict get $row slack]] \
-                    [number $difference] {*}[lmap name $causes { number [dict get $values $name] }] [number [expr {$difference - $sum}]] \
-                    [number [dict get $row slew]] [number [dict get $row clock_slew]]]
+                lappend cause_rows [list $corner $check $direction $rank $pin [ps [dict get $model slack]] [ps [dict get $row slack]] \
+                    [ps $difference] {*}[lmap name $causes { ps [dict get $values $name] }] [ps [expr {$difference - $sum}]] \
+                    [ps [dict get $row slew]] [ps [dict get $row clock_slew]]]
                 lappend headline [list $difference $corner $check $direction $pin [dict get $model slack] [dict get $row slack] $values]
             }
             if {!$found} { fail "$corner has no $direction path" }
@@ -727,9 +598,7 @@ proc tabulate {} {
     foreach entry [lsort -real -index 0 $headline] {
         lassign $entry difference corner check direction pin liberty flat values
         if {abs($difference) <= [setting LIMIT]} continue
-        set shares [lsort -real -decreasing -index 1 [lmap {name value} $values { list $name [expr {abs($value)}] }]]
-        set named [lmap item [lrange $shares 0 2] { format {%s %+.1f} [lindex $item 0] [dict get $values [lindex $item 0]] }]
-        lappend summary [format {%-6s %-5s %-6s %-24s %8.1f %8.1f %7.1f  %s} $corner $check $direction $pin $liberty $flat $difference [join $named {, }]]
+        lappend summary [format {%-6s %-5s %-6s %-24s %8.1f %8.1f %7.1f  %s} $corner $check $direction $pin $liberty $flat $difference [largest_shares $values]]
     }
     set legend {
         "Times in ps. launch: launch clock latency, at the launching register (into a tile) or at the tile's clock"
@@ -749,18 +618,7 @@ proc tabulate {} {
         "check: the same stages of the two paths. unexplained: what the shares leave of the difference."
         ""
     }
-    set shares {}
-    set current ""
-    foreach row $cause_rows {
-        set group [lrange $row 0 2]
-        if {$group ne $current} {
-            set current $group
-            lappend shares "" [format {%-6s %-5s %-6s %-4s %-24s %8s %8s %7s %s} {*}$group rank pin liberty flat diff \
-                [join [lmap name [concat $causes unexplained] { format %12s $name }] {}]]
-        }
-        lappend shares [format {%-6s %-5s %-6s %-4s %-24s %8s %8s %7s %s} {*}[lrange $row 0 7] \
-            [join [lmap value [lrange $row 8 end-2] { format %12s $value }] {}]]
-    }
+    set shares [share_lines $cause_rows $causes 24 {rank pin liberty flat diff}]
     set file [open $::work/table.txt w]
     puts $file [join $legend \n]
     puts $file [join $text \n]
