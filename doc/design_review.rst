@@ -243,7 +243,10 @@ The first full pass (run 19) showed one fault of the plan itself.
        crosses, at a spacing derived from the wire RC at SS (design plan, Load
        buses). One more register stage on the load path stays allowed.
      - top sign-off electrical check and the project's flat timing; the
-       floorplan check fails on any logic cell in a channel
+       floorplan check fails on any logic cell in a channel. Run 24: the
+       electrical check passes at every corner (worst 311 ps at SS), and flat
+       setup at SS on the load paths is -10.2 ps at ``u_tile_0``'s column
+       selects (run 19: -123.8 ps), so F1 is not yet closed
 
 Review of the floorplan change
 ------------------------------

@@ -332,7 +332,7 @@ a BUFx2, with the 5% derates, and the mean of the early and late arrival is the
 register's latency. ``shift`` uses the same register and arrivals at each
 corner.
 
-.. list-table:: Reference of the top's port budgets, run 19
+.. list-table:: Reference of the top's port budgets, run 24 (release 1.0)
    :header-rows: 1
    :widths: 10 22 48 20
 
@@ -341,22 +341,22 @@ corner.
      - reference register
      - its early and late arrival
    * - SS
-     - 532.4 ps
-     - ``u_tower_input.g_band[1].data[144]$_DFF_P_``
-     - 489.1 and 575.8 ps
+     - 534.0 ps
+     - ``u_gather.g_gather[7].stored_sum[6]$_DFF_P_``
+     - 492.5 and 575.4 ps
    * - TT
-     - 390.9 ps
-     - ``u_sideband_0.g_carry[1].stored_threshold[3]$_DFF_P_``
-     - 361.3 and 420.5 ps
+     - 394.2 ps
+     - ``u_tower_input.g_band[0].data[80]$_DFF_P_``
+     - 362.8 and 425.6 ps
    * - FF
-     - 309.6 ps
-     - ``u_config.pending_inner_r2[0]$_SDFF_PN1_``
-     - 286.9 and 332.3 ps
+     - 314.1 ps
+     - ``u_sideband_1.out_threshold[4]$_DFF_P_``
+     - 291.0 and 337.2 ps
 
-A neighbour's port register must therefore be clocked 532.4 ps after the edge
-at this engine's ``clk_core`` pin at SS, 390.9 ps at TT and 309.6 ps at FF, for
-the budgets to hold as given. Any other arrival moves the budget of every port
-between the two blocks by the difference.
+A neighbour's port register must therefore be clocked 534.0 ps after the edge
+at this engine's ``clk_core`` pin at SS, 394.2 ps at TT and 314.1 ps at FF, for
+the budgets to hold as given (run 19: 532.4, 390.9 and 309.6 ps). Any other
+arrival moves the budget of every port between the two blocks by the difference.
 
 The tile's budgets are the project's own and are met inside the top. They are
 580 ps for every input and 520 ps for every output in ``func``, and 3 ns in
@@ -650,4 +650,21 @@ the block's power mesh, so the chip routes no signal across the block.
 Status
 ------
 
-What has been signed off, and what has not, is kept in the README.
+Release 1.0 is commit ``7a1aae9``, built by run 24. In it ``iso_tile`` is signed off (SIGNOFF PASS,
+also with the release bars) and ``hallstatt_iso`` is not. The block's open items, with run 24's
+figures:
+
+- setup at SS -2.5 ps on 6 endpoints, ``res1_ready`` into the result buffer's clock-gate enables;
+- hold at FF -26.9 ps on 34 endpoints, ``res0_ready`` and ``res1_ready`` into the result buffers'
+  registers, in ``func`` and ``shift``;
+- port skew 63.4 ps at SS, 85.8 ps at TT and 98.3 ps at FF against 44.6 ps, the result buffers'
+  registers the latest;
+- clock slew at TT 96.5 ps on 26 pins against 60 ps;
+- flat timing of the chip: setup at SS -13.1 ps, hold at FF -39.5 ps, insertion 597.4 ps at SS and
+  skew 127.7 ps at FF.
+
+A chip team that integrates release 1.0 must therefore not count on the ``res0_ready`` and
+``res1_ready`` budgets, nor on the port skew that the budgets above assume, until a later release
+closes them. Everything else that sign-off judges passed in run 24: electrical limits at every
+corner, routing with no violation, DRC and LVS, static IR drop (0.62% VDD and 0.78% VSS), power,
+coverage and mutants. The README keeps the full table.

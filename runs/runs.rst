@@ -275,3 +275,15 @@ the figure was not taken at that stage.
      - die 81,519
      - 11,840 synthesized
      - ``15_m7_columns.rst``
+   * - 24
+     - both, ``make signoff`` from a clean checkout of ``2c1c184``, continued at ``7a1aae9`` from the top's
+       ECO after GRT-0116; 14 threads; release 1.0
+     - tile SIGNOFF PASS; top SIGNOFF FAIL (slack, clocks, and the electrical row left from run 19)
+     - -2.5 ps (top, SS); flat -13.1 ps
+     - -9.0 ps (top, SS)
+     - -26.9 ps (top, FF); flat -39.5 ps
+     - 0
+     - 0 (detailed route and ECO route)
+     - die 81,519
+     - 11,840 synthesized
+     - ``16_closing_run.rst``
