@@ -507,8 +507,12 @@ traced), and the flat path's own register (up to 1.7 ps). ``scan_out[7:0]`` is t
 because in ``func`` the block holds it at 0 through ``scan_en``, while the view, written with
 ``scan_en`` free, keeps its clock-to-output arcs.
 
+On release 1.0's views (run 24, commit ``7a1aae9``) the same comparison reads every port timed in both
+optimistic again: setup at SS by 28.0 to 45.9 ps into the block and 8.7 to 13.0 ps out of it, and hold
+at FF by 22.7 to 30.6 ps into the block and 13.3 to 18.0 ps out of it.
+
 The chip's timing of the block on these views is therefore optimistic at every port, by up to 47 ps of
-setup at SS and 27 ps of hold at FF, and the flat figures are the measure at the ports. The second pass
+setup at SS and 31 ps of hold at FF, and the flat figures are the measure at the ports. The second pass
 that the flow has for the tile's views (checks with the derates and the fast view's early
 clock-to-output, behind ``VIEW_PIN_SLEWS``) is not applied to the top's views. TT, ``shift``, setup at
 FF and hold at SS were not compared.

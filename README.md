@@ -10,96 +10,127 @@ instances of the tile `iso_tile` and the top `hallstatt_iso`.
 
 ![routed top](doc/images/hallstatt_iso_route.png)
 
-The routed top, run 19 (240.2 by 339.4 um): twelve tiles in three columns and four rows, the spine
-across the middle, the strip along the north edge; from `make top-image`.
+The routed top, run 24 (240.2 by 339.4 um): twelve tiles in three columns and four rows, the spine
+across the middle and the strip along the north edge. The load buses run down the columns on M7 over
+the three northern tile rows (pink), one gcell column each, with their repeaters in the row channels
+and on the spine. Picture from `flow/hallstatt_iso/save_image.tcl`, as `make top-image` draws it.
+
+## Targets and measured results
+
+Figures are from run 24 (commit `7a1aae9`) unless the row names another run.
+
+| target | limit | tile | top | from |
+|---|---|---|---|---|
+| setup, func | 0.892 ns, slack >= 0 | SS +14.9, TT +108.2, FF +153.2 ps | SS -2.5 (open), TT +133.3, FF +195.5 ps | sign-off |
+| hold, func | slack >= 0 | SS +15.8, TT +6.8, FF +5.5 ps | SS +14.4, TT +9.9, FF -26.9 ps (open) | sign-off |
+| setup / hold, shift at 10 ns | slack >= 0 | SS +6.70 ns / FF +5.5 ps | SS +6.45 ns / FF -26.9 ps (open) | sign-off |
+| uncertainty, derates | 27 / 8 ps, 5% | sdc passed | sdc passed | sign-off |
+| mean clock arrival at the registers, the port budgets' reference | | 292.0 ps SS (tile alone) | 534.0 ps SS, 394.2 ps TT, 314.1 ps FF | hand-off SDC |
+| port skew from the registers' mean | 44.6 ps | 23.9 ps | 63.4 ps SS, 85.8 ps TT, 98.3 ps FF (open) | sign-off |
+| clock slew at TT | 60 ps | 28.8 ps | 96.5 ps, 26 pins (open) | sign-off |
+| data slew | 320 ps | 237 ps | 311 ps | sign-off |
+| insertion, chip pin to any flop | <= 595 ps | 292 ps (tile alone) | 597.4 ps flat at SS (open) | `scripts/flat_timing.sh` |
+| skew over all flops | <= 100 ps | 34 ps (tile alone) | 95.3 ps flat at SS, 127.7 ps at FF (open) | `scripts/flat_timing.sh` |
+| flat timing, func | slack >= 0 | | setup -13.1 ps SS, hold -39.5 ps FF (open) | `scripts/flat_timing.sh` |
+| latency, uncontended | <= 16 cycles | | 13 | bench workload |
+| event time, uniform | <= 504 cycles | | 214 (clean event 196) | bench workload |
+| Vt mix | SLVT <= 25%, RVT >= 30% | RVT 78.9%, LVT 19.8%, SLVT 1.3% | RVT 87.6%, LVT 11.1%, SLVT 1.4% | `scripts/vt_mix.py` |
+| utilization, tile | 60% | 64.3% routed, 57% placed | | sign-off; run 8 |
+| tile aspect | near square | 1.00 (69.39 um) | | |
+| channels | <= 12 um, repeaters only | | 8 um; placed: buffers and inverters only; final: 3 hold buffers (HB4xp67) in one channel (open) | `scripts/check_floorplan.py` |
+| die area | tile <= 4,900 um2, top <= 83,000 um2 | 69.39 x 69.39 um (4,815 um2) | 240.2 x 339.4 um (81,519 um2) | sign-off goals |
+| static IR drop | tile 1.0%, top 2.0% | 0.22% | 0.62% VDD, 0.78% VSS | sign-off ir |
+| power, workload at TT | | 1.408 mW | 24.48 mW | sign-off power |
+| routing layers | tile M1-M6, top M1-M7 | routing passed | routing passed | sign-off |
+| DRC, LVS | clean | clean, 0 routing violations | clean, 0 routing violations | sign-off |
+| coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 29 of 30, 20 of 20 | 100%, 29 of 30, 19 of 20 | sign-off |
+| cells | ceilings 72,000 and 48,000 | 18,330 synthesized | 11,157 own cells (24,533 placed) | sign-off size |
+| scan | 4 chains a tile, 8 at the top | 4 x 640 to 641 | 8 x 4,291 to 4,295, shift simulation passed | `tests/scan/run.sh` |
+
+## Status
+
+The design is **not signed off**. The closing `make signoff` (run 24, a clean checkout of `2c1c184`
+continued at `7a1aae9` from the top's ECO, runs/16_closing_run.rst) gives:
+
+- `iso_tile`: **SIGNOFF PASS**, also with `--release`.
+- `hallstatt_iso`: **SIGNOFF FAIL** in that run, on three checks, each now a row of `signoff/pending`
+  with its figure and what limits it:
+  - slack: setup at SS -2.5 ps on 6 endpoints (`res1_ready` into the result buffer's clock-gate
+    enables), hold at FF -26.9 ps on 34 endpoints in `func` and `shift` (`res0_ready` and `res1_ready`
+    into the result buffers' registers);
+  - clocks: port skew 63.4 ps at SS, 85.8 at TT and 98.3 at FF (at most 44.6; the result buffers'
+    registers come late), and clock slew at TT 96.5 ps on 26 pins (at most 60);
+  - electrical: nothing fails any more, and the run failed only on the pending row left from run 19,
+    which is now removed.
+
+  With the pending rows now committed, `signoff run --only slack,clocks,electrical` on run 24's
+  build reads slack and clocks OPEN and electrical PASS. The other 25 checks passed in run 24, but no
+  whole run was made with those rows, so the top's verdict stands as FAIL.
+- The project's checks in `make signoff`: 14 passed and 5 failed. Besides the top's sign-off and the
+  flat timing, insertion and Vt/insertion report (all on the figures below), the floorplan check of
+  the final top fails on three hold buffers (`HB4xp67`, delay buffers placed by hold
+  repair) in the column channel between `u_tile_11` and `u_tile_10`, where the plan admits
+  repeaters and clock buffers only.
+- Flat timing of the chip (`scripts/flat_timing.sh`, run 24) misses setup at SS by 13.1 ps at 17
+  endpoints (run 19: -123.8 ps at 70) and hold at FF by 39.5 ps at 95 endpoints (run 19: +6.9 ps).
+  Insertion is 597.4 ps at SS (limit 595) and skew 127.7 ps at FF (limit 100), both set by the
+  result buffers' registers.
+
+What closed since run 19: the top's data slew (the load buses repeated in the row channels and on
+M7 over the tiles, worst 311 ps against 320), the detailed route of those buses (one M7 column each,
+0 violations, record 15), the ECO stage without a full reroute (record 13, and record 16 for its
+global route), content-based make, and most of the flat setup miss. What did not: the top's clock
+(port skew, one leaf's slew, insertion and skew over the whole chip), which the leaf clustering and
+step buffers of the clock tree stage moved rather than closed, and with it the hold and setup of the
+result-buffer ports. The last complete run in which the top's slack and port skew passed is run 19
+(commit `bfa1ae7`: setup +9.5 ps, hold +6.9 ps, port skew 32.6 ps at FF), with the data slew and flat
+setup open.
+
+Other open points:
+
+- The tiles' and the top's timing views are written with ideal edges at their pins and without
+  derates on their checks, so timing on them is optimistic: by 65 to 183 ps into the tiles (record 10)
+  and by up to 47 ps of setup and 27 ps of hold at the top's ports (run 19, `doc/integration.rst`).
+  The flow's fix for the tile (`VIEW_PIN_SLEWS`) is off, because the top's global placement diverged
+  on such views.
+- Two mutants survive at the top. No test at the ports reaches them, and the assertions that would
+  are rejected by the synthesis frontend and by Icarus (`doc/verification.rst`).
+- The tile's hold margin at FF is 5.5 ps.
+
+## Release 1.0
+
+Release 1.0 is commit `7a1aae9`, built by run 24. Its `make signoff` took 106 min from a clean
+checkout of `2c1c184` to the top's ECO, where it stopped (GRT-0116), and then 60 min for the ECO at
+`7a1aae9` and 50 min from the top's final stage through the hand-off, the sign-off and the project's
+checks (`7a1aae9` changes `flow/hallstatt_iso/eco_route.tcl` and documents only). `signoff run
+--release` then gave:
+
+| level | plain run | `--release` |
+|---|---|---|
+| `iso_tile` | SIGNOFF PASS | SIGNOFF PASS (27 passed) |
+| `hallstatt_iso` | SIGNOFF FAIL (slack, clocks, electrical) | SIGNOFF FAIL (26 passed; slack, clocks, electrical) |
+
+The open items are those of the status above, with the same figures. `make handoff` in that run wrote
+every view listed below, and `scripts/check_views.sh` read them back: it passed, and the slacks it read equal sign-off's in both modes at every corner.
+
+## Hand-off
+
+`make handoff` writes, for each level, into `build/handoff/`:
+
+- GDS (the top with its tiles merged), and a LEF abstract with pins, obstructions and supply pins;
+- Liberty at SS, TT and FF, each written in a session with only its corner;
+- the Verilog netlist, one without physical cells for simulation and one with them for LVS;
+- SPEF of the final routing for each timing corner (ASAP7 has one set of RC rules);
+- SDC by mode (`func`, `shift`) and corner that reads on its own, the port references resolved to
+  numbers.
+
+`scripts/check_views.sh` reads every view back into OpenROAD, `scripts/vt_insertion_report.sh` writes
+the Vt mix and insertion report, and `scripts/top_model_vs_flat.sh` compares the top's views with flat
+timing at its ports. `doc/integration.rst` has the chip team's notes.
 
 ![routed tile](doc/images/iso_tile_route.png)
 
 The routed tile (69.4 by 69.4 um, every signal pin on the south edge), from `make tile-route-image`.
-
-## Status
-
-The design is **not signed off**. The last complete sign-off is run 19 (commit `bfa1ae7`): the tile
-`iso_tile` gives `SIGNOFF PASS`, and the top `hallstatt_iso` gives `SIGNOFF OPEN` with two open checks,
-each item in `signoff/pending` with its figure: clock slew at TT (89.3 ps of 60, 13 pins on one spine
-leaf) and data slew (90 pins over 320 ps at SS). The project's flat timing also misses setup at SS
-(-123.8 ps). The figures in the table below come from run 19 of `runs/runs.rst`.
-
-Since run 19 the top has been reworked for closure (records 10 to 13 in `runs/`):
-
-- Load buses (record 11): the row channels between the outer and inner tile rows hold repeater rows and
-  nothing but buffers and inverters; each tower-load bus runs straight down its tile column on M7 with
-  a `BUFx4f` at every band of rows it crosses, and its band registers sit in the strip. At global route
-  the flat setup at SS on the load paths went from -68.3 ps (run 19 read the same way) to -16.4 ps in a
-  trial. The global router models M7 over a tile as blocked, so each bus part gets M7 guides before
-  detailed route.
-- Tile views against flat timing (record 10, `scripts/model_vs_flat.sh`): the gap of run 19 comes from
-  the views' ideal edges at the tile pins (up to -166 ps) and from checks written without the derates
-  (-24 to -30 ps). Views timed at the pins' slews made the top's global placement diverge, so that rule
-  is a switch (`VIEW_PIN_SLEWS`), off.
-- Clock leaves (record 12): clustered to 40 um with the driver at the centre, no split after routing.
-- ECO (record 13): only the port registers' clock swaps, hold repair on the routed parasitics and the
-  threshold-voltage swaps are left; its extraction runs in a session of its own. The incremental
-  detailed route was tried on run 19's route and stopped with DRT-1231, so a route after the ECO is
-  a full one.
-- `make` follows content, not dates (`flow/stamp.py`), and `make handoff` builds and checks every view.
-
-Run 21, the closing `make signoff` at these changes (a clean checkout of `bda4a8f`, continued at
-`1421fce` after the top's placement diverged on the pin-slew views), reached the top's detailed route:
-the M7 bus guides left 53,784 violations after its first iteration and 172 after its twelfth, falling by
-a few a round, and the run was stopped unfinished, with no sign-off (record 14). A trial route with the
-bus pins' via stacks a gcell further out read more violations and was taken back (run 22). Until a run
-at the closing commit gives `SIGNOFF PASS` at both levels and the project's checks pass, run 19's
-figures below stand.
-
-- Tile: SIGNOFF PASS in run 19, with the same figures as run 8.
-- Top, run 19: routed, then a physical ECO on the routed database and threshold-voltage swaps for setup.
-  Hold +6.9 ps at FF, port skew at FF 32.6 ps of 44.6, setup +9.5 ps at SS. Open: the clock slew of one
-  leaf and long data nets (electrical).
-- Chip clock, flat over all 34,345 flops, tiles included (run 19): insertion 493 to 575 ps and skew
-  81.7 ps at SS, 291 to 342 ps and 51.4 ps at FF (limits 595 and 100 ps).
-- Flat timing of the chip (run 19) misses setup at SS by 123.8 ps at 70 endpoints, into the tiles'
-  tower stores; flat hold passes (+24.8 ps SS, +6.9 ps FF). Listed in `signoff/pending`.
-- The project's own checks are listed in `doc/verification.rst` with the fault each was seen to fail
-  on; `make signoff` runs them after the command.
-- The RTL is frozen at commit `16fabf6`. Coverage is 100% of lines and branches at both levels, and
-  CI runs the bench, coverage and mutants on every landing. Two mutants survive at the top, and no test
-  at the ports reaches them (`doc/verification.rst`).
-- Release 1.0 has not been made: closure has not ended.
-- Known weaknesses: the top's hand-off views are written with ideal edges at its pins, so the chip's
-  timing of the block on them is optimistic at slow inputs; the tile's views likewise, as long as
-  `VIEW_PIN_SLEWS` is off; a row channel's M6 straps depend on the tile's height (checked, not
-  planned); the floorplan check traces the scan chains on the placed database only; the tile's hold
-  margin at FF is 5.5 ps and the top's 6.9 ps.
-
-## Targets and measured results
-
-| target | limit | tile | top | from |
-|---|---|---|---|---|
-| setup, func | 0.892 ns, slack >= 0 | SS +14.9, TT +108.2, FF +153.2 ps | SS +9.5, TT +132.8, FF +181.3 ps | tile runs 8 and 19; top run 19 |
-| hold, func | slack >= 0 | SS +15.8, TT +6.8, FF +5.5 ps | SS +24.8, TT +14.7, FF +6.9 ps | same |
-| setup / hold, shift at 10 ns | slack >= 0 | SS +6.70 ns / FF +5.5 ps | SS +6.43 ns / FF +6.9 ps | same |
-| uncertainty, derates | 27 / 8 ps, 5% | sdc passed | sdc passed | sign-off |
-| port skew from the registers' mean | 44.6 ps | 23.9 ps SS, 16.3 ps FF | 21.2 ps SS, 20.4 ps TT, 32.6 ps FF | same |
-| clock slew at TT | 60 ps | 28.8 ps | 89.3 ps, 13 pins (open) | same |
-| data slew | 320 ps | 237 ps | 455 ps, 90 pins at SS (open) | same |
-| insertion, chip pin to any flop | <= 595 ps | 292 ps (tile alone) | 575.1 ps flat at SS | run 8; run 19 `scripts/clock_insertion.sh` |
-| skew over all flops | <= 100 ps | 34 ps (tile alone) | 81.7 ps flat at SS, 51.4 ps at FF | same |
-| flat timing, func | slack >= 0 | | setup -123.8 ps SS (open), hold +24.8 ps SS, +6.9 ps FF | run 19 `scripts/flat_timing.sh` |
-| latency, uncontended | <= 16 cycles | | 13 | bench workload |
-| event time, uniform | <= 504 cycles | | 214 (clean event 196) | bench workload |
-| Vt mix | SLVT <= 25%, RVT >= 30% | RVT 78.9%, SLVT 1.3% | RVT 84.7%, SLVT 0.8% | `scripts/vt_mix.py`, runs 8 and 19 |
-| utilization, tile | 60% | 64.3% routed, 57% placed | | run 8 |
-| tile aspect | near square | 1.00 (69.39 um) | | run 8 |
-| channels | <= 12 um, repeaters only | | 8 um, 14 checked (run 19: blocked) | `scripts/check_floorplan.py`, runs 18 and 19 |
-| die area | tile <= 4,900 um2, top <= 83,000 um2 | 69.39 x 69.39 um (4,815 um2) | 240.2 x 339.4 um (81,519 um2) | run 8; run 19 |
-| static IR drop | tile 1.0%, top 2.0% | 0.22% | 0.60% VDD, 0.78% VSS | sign-off ir, run 19 |
-| power, workload at TT | | 1.408 mW (29 W/cm2) | 24.47 mW (30 W/cm2 of die) | sign-off power, run 19 |
-| routing layers | tile M1-M6, top M1-M7 | routing passed | routing passed | sign-off |
-| DRC, LVS | clean | clean | clean (0 routing violations, drc and lvs passed) | sign-off, run 8; run 19 |
-| coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 29 of 30, 20 of 20 | 100%, 29 of 30, 19 of 20 | sign-off |
-| cells | ceilings 72,000 and 48,000 | 18,096 (48,000 planned) | 11,157 own cells (32,000 planned) | sign-off size |
-| scan | 4 chains a tile, 8 at the top | 4 x 640 to 641 | 8 x 4,291 to 4,295, shift simulation passed | `tests/scan/run.sh`, runs 18 and 19 |
 
 ## Layout of the repository
 
