@@ -89,8 +89,10 @@ setup open.
 Other open points:
 
 - The tiles' and the top's timing views are written with ideal edges at their pins and without
-  derates on their checks, so timing on them is optimistic: by 65 to 183 ps into the tiles (record 10)
-  and by up to 47 ps of setup and 27 ps of hold at the top's ports (run 19, `doc/integration.rst`).
+  derates on their checks, so timing on them is optimistic. In run 24, over the 20 worst paths, the
+  tiles' views read 12.5 to 85.3 ps of setup at SS too much into the tiles (run 19: 65 to 183 ps,
+  record 10), and the top's views 28.0 to 45.9 ps of setup at SS and 22.7 to 30.6 ps of hold at FF
+  too much at its inputs (`doc/integration.rst`).
   The flow's fix for the tile (`VIEW_PIN_SLEWS`) is off, because the top's global placement diverged
   on such views.
 - Two mutants survive at the top. No test at the ports reaches them, and the assertions that would
@@ -100,7 +102,7 @@ Other open points:
 ## Release 1.0
 
 Release 1.0 is commit `7a1aae9`, built by run 24. Its `make signoff` took 106 min from a clean
-checkout of `2c1c184` to the top's ECO, where it stopped (GRT-0116), and then 60 min for the ECO at
+checkout of `2c1c184` to the top's ECO, where it stopped (GRT-0116), and then 57 min for the ECO at
 `7a1aae9` and 50 min from the top's final stage through the hand-off, the sign-off and the project's
 checks (`7a1aae9` changes `flow/hallstatt_iso/eco_route.tcl` and documents only). `signoff run
 --release` then gave:
