@@ -237,10 +237,11 @@ The report (``scripts/vt_insertion_report.sh``) counts the threshold-voltage mix
 of the functional cells in each final database, and measures the clock
 insertion from ``clk_core`` to every flop on the hand-off's netlists and SPEF,
 flat, in ``func`` and ``shift`` at SS and FF. It names its run and the commit of
-the databases' checkout. Run 19 gave the figures below, and ``shift`` gave the
-same insertion as ``func``.
+the databases' checkout. Run 24 (release 1.0, commit ``7a1aae9``) gave the figures below, and
+``shift`` gave the same insertion as ``func``. The top's own flops set the misses, and the tiles'
+flops are within the limits at both corners.
 
-.. list-table:: Vt mix of the functional cells, run 19 (limits SLVT at most 25%, RVT at least 30%)
+.. list-table:: Vt mix of the functional cells, run 24 (limits SLVT at most 25%, RVT at least 30%)
    :header-rows: 1
    :widths: 34 14 16 16 20
 
@@ -255,17 +256,17 @@ same insertion as ``func``.
      - 4,369 (19.8%)
      - 17,442 (78.9%)
    * - ``hallstatt_iso``, own cells
-     - 19,449
-     - 164 (0.8%)
-     - 2,805 (14.4%)
-     - 16,480 (84.7%)
+     - 24,533
+     - 337 (1.4%)
+     - 2,715 (11.1%)
+     - 21,481 (87.6%)
    * - one engine (top and 12 tiles)
-     - 284,637
-     - 3,620 (1.3%)
-     - 55,233 (19.4%)
-     - 225,784 (79.3%)
+     - 289,721
+     - 3,793 (1.3%)
+     - 55,143 (19.0%)
+     - 230,785 (79.7%)
 
-.. list-table:: Clock insertion from ``clk_core`` in ``func``, run 19 (ps; limits 595 ps and 100 ps of skew)
+.. list-table:: Clock insertion from ``clk_core`` in ``func``, run 24 (ps; limits 595 ps and 100 ps of skew)
    :header-rows: 1
    :widths: 30 10 12 12 12 12 12
 
@@ -286,24 +287,24 @@ same insertion as ``func``.
    * - the top's own, in the engine
      - SS
      - 3,613
-     - 493.4
-     - 532.4
-     - 569.8
-     - 76.3
+     - 502.1
+     - 534.0
+     - 597.4 (over)
+     - 95.3
    * - the tiles', in the engine
      - SS
      - 30,732
-     - 517.4
-     - 541.9
-     - 575.1
-     - 57.7
+     - 509.0
+     - 532.9
+     - 565.5
+     - 56.5
    * - every flop of the engine
      - SS
      - 34,345
-     - 493.4
-     - 540.9
-     - 575.1
-     - 81.7
+     - 502.1
+     - 533.0
+     - 597.4 (over)
+     - 95.3
    * - ``iso_tile`` alone, from its own pin
      - FF
      - 2,561
@@ -311,13 +312,20 @@ same insertion as ``func``.
      - 156.8
      - 173.0
      - 23.6
+   * - the top's own, in the engine
+     - FF
+     - 3,613
+     - 287.8
+     - 314.1
+     - 412.5
+     - 124.7 (over)
    * - every flop of the engine
      - FF
      - 34,345
-     - 290.8
-     - 307.4
-     - 342.2
-     - 51.4
+     - 284.8
+     - 301.7
+     - 412.5
+     - 127.7 (over)
 
 Clock reference of the port budgets
 -----------------------------------

@@ -148,3 +148,21 @@ hold buffers (``HB4xp67``) in the column channel between ``u_tile_11`` and ``u_t
 The hand-off check read every view of both levels and passed, with the slacks of sign-off; the
 scan shift passed through 4 chains of 640 to 641 flops in the tile and 8 of 4,291 to 4,295 at the top.
 The continued ``make signoff`` took 50 min (14:38 to 15:28).
+
+From the Vt mix and insertion report of the same run (``scripts/vt_insertion_report.sh``):
+
+.. code-block:: text
+
+   level                           cells           SLVT            LVT            RVT  verdict
+   iso_tile                        22099     288   1.3%    4369  19.8%   17442  78.9%  pass
+   hallstatt_iso, own cells        24533     337   1.4%    2715  11.1%   21481  87.6%  pass
+   chip (top and 12 tiles)        289721    3793   1.3%   55143  19.0%  230785  79.7%  pass
+
+   mode   corner flops                            count     min    mean     max    skew  verdict
+   func   SS     chip, hallstatt_iso's flops       3613   502.1   534.0   597.4    95.3  FAIL
+   func   SS     chip, the tiles' flops           30732   509.0   532.9   565.5    56.5  pass
+   func   FF     chip, hallstatt_iso's flops       3613   287.8   314.1   412.5   124.7  FAIL
+   func   FF     chip, the tiles' flops           30732   284.8   300.2   320.8    36.0  pass
+
+The report's header reads "1 tracked files changed" for the checkout: sign-off's ``--record`` had
+written ``runs/signoff.csv`` in it, whose rows are now committed.
