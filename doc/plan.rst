@@ -348,7 +348,8 @@ shows the tower map turned by 90 degrees.
 
 - Channels between tiles are 8 um planned and never more than the
   specification's 12 um. They carry wires and the repeaters of those wires
-  (buffers and inverters, clock buffers included), and no logic. Only the two
+  (buffers and inverters, clock buffers and the hold repair's delay buffers
+  included), and no logic. Only the two
   row channels, which run the die's full width between the outer and inner
   tile rows, have cell rows (4 um of rows inside a 2 um halo from each tile).
   The channels between tile columns and the edge margins hold no rows.

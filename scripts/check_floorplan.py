@@ -40,7 +40,9 @@ TARGETS = {
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
-REPEATER = re.compile(r"^(BUF|INV)")             # the only cells a channel may hold, besides taps and fill
+# The only cells a channel may hold, besides taps and fill: buffers (the library's hold buffers, HB, are
+# delay buffers of a wire, Y = A, as the ECO's hold repair puts on a tile's input net) and inverters.
+REPEATER = re.compile(r"^(BUF|INV|HB)")
 
 failures = []
 

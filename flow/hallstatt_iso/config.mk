@@ -57,7 +57,9 @@ export CTS_BUF_LIST = BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 # about 40 ps at SS. Larger clusters, longer buffer spacing and no BUFx4 brought the top's registers 70 ps
 # earlier at SS.
 # A leaf's diameter is held to 40 um, with its driver at the centre (doc/plan.rst, Clocking): run 19's leaf
-# of 40 registers over 71 um, driven from one end, read 110.8 ps at SS and 89.3 ps at TT (limit 60).
+# of 40 registers over 71 um, driven from one end, read 110.8 ps at SS and 89.3 ps at TT (limit 60). The
+# builder does not hold the diameter in the thin spine, so the registers that the top's branches clock
+# directly get their leaves in pre_cts.tcl; the gated registers keep the builder's clustering.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 40 \
 	-distance_between_buffers 60 -repair_clock_nets -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL = $(PROJECT)/flow/hallstatt_iso/pre_cts.tcl

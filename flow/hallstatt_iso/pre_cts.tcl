@@ -115,11 +115,15 @@ utl::info FLW 9124 "Clock gates resized to ICGx4: $resized"
 detailed_placement
 
 # ROOT AND BRANCHES
-# A buffer beside the clock port drives the spine trunk, which ends in two branch buffers at the spine centre:
-# one for the top's registers and clock gates, one for the twelve tile clock pins. The tile branch is left
-# off the trunk while the tree builder works on the top's branch. It is joined and built in post_cts.tcl,
-# where the two branches are balanced by hand, because the builder would balance the top's registers
-# against the tiles' largest insertion rather than against their registers.
+# A buffer beside the clock port drives the spine trunk, which ends in branch buffers: one for the top's
+# registers and clock gates in the spine, one for those in the north strip, and one for the twelve tile
+# clock pins. The tile branch is left off the trunk while the tree builder works on the top's branches. It is
+# joined and built in post_cts.tcl, where the branches are balanced by hand, because the builder would balance
+# the top's registers against the tiles' largest insertion rather than against their registers.
+# With one branch for both bands, the builder rooted its register tree at the registers' centroid in the
+# strip, and the spine's ungated registers (the result buffers' among them) took their clock 150 um up and
+# 150 um back down: they came 63 ps after the registers' mean at SS and 98 ps at FF in run 24, where the
+# port budgets allow 44.6. Each band now has a tree of its own, rooted in its band.
 # These buffers are of a type that is not on the builder's list, which would take them for its own tree.
 set root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set clock_port [$block findBTerm clk_core]
@@ -137,20 +141,25 @@ proc clock_net_create {name} {
 }
 
 set tile_pins {}
-set top_pins {}
+set spine_pins {}
+set strip_pins {}
 foreach iterm [$clock_net getITerms] {
     if {![$iterm isInputSignal]} {
         continue
     }
+    lassign [$iterm getAvgXY] found x y
     if {[[[$iterm getInst] getMaster] isBlock]} {
         lappend tile_pins $iterm
+    } elseif {[band_of $y] eq "strip"} {
+        lappend strip_pins $iterm
     } else {
-        lappend top_pins $iterm
+        lappend spine_pins $iterm
     }
 }
 
 # Trunk root at the port
 set spine_y [expr {round(([lindex $spine_band 0] + [lindex $spine_band 1]) / 2.0 * $dbu)}]
+set strip_y [expr {round(([lindex $strip_band 0] + [lindex $strip_band 1]) / 2.0 * $dbu)}]
 set port_box [$clock_port getBBox]
 set root [odb::dbInst_create $block $root_master clk_core_root]
 set trunk [clock_net_create clk_core_trunk]
@@ -158,11 +167,12 @@ set trunk [clock_net_create clk_core_trunk]
 [$root findITerm Y] connect $trunk
 place_clock_buffer $root [$port_box xMax] [$port_box yMin]
 
-# Branch buffers
-foreach {name pins} [list clk_core_top $top_pins clk_core_tiles $tile_pins] {
+# Branch buffers, each at its sinks' mean x in its band
+foreach {name pins y} [list clk_core_top $spine_pins $spine_y clk_core_strip $strip_pins $strip_y \
+    clk_core_tiles $tile_pins $spine_y] {
     set sum_x 0
     foreach iterm $pins {
-        lassign [$iterm getAvgXY] found x y
+        lassign [$iterm getAvgXY] found x
         incr sum_x $x
     }
     set buffer [odb::dbInst_create $block $root_master ${name}_root]
@@ -172,8 +182,70 @@ foreach {name pins} [list clk_core_top $top_pins clk_core_tiles $tile_pins] {
         $iterm connect $branch
     }
     [$buffer findITerm Y] connect $branch
-    place_clock_buffer $buffer [expr {$sum_x / [llength $pins]}] $spine_y
+    place_clock_buffer $buffer [expr {$sum_x / [llength $pins]}] $y
     utl::info FLW 9120 "Clock branch $name: [llength $pins] sinks"
 }
-[[$block findInst clk_core_top_root] findITerm A] connect $trunk
+foreach name {clk_core_top clk_core_strip} {
+    [[$block findInst ${name}_root] findITerm A] connect $trunk
+}
+
+# REGISTER LEAVES
+# The builder's sink clustering did not hold its diameter in the spine, a band 240 um long and 20 um high:
+# with the spine's registers in a tree of their own, two of its leaves of 40 registers spanned 166 and 168 um
+# and read 132 ps of slew at SS at placement. The registers that a branch clocks directly are therefore
+# grouped here, in order along the band, into leaves of at most 32 registers over at most 32 um, each with
+# its buffer at the leaf's centre, so that no register is more than about 16 um along the band and half the
+# band's height from its driver. Run 19's leaf of 40 registers over 71 um, driven from one end, read 110.8 ps
+# at SS; a wire of half that length to a smaller load reads well under the 60 ps at TT that sign-off asks.
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set leaf_sinks 32
+set leaf_span [expr {32 * $dbu}]
+set leaves 0
+foreach name {clk_core_top clk_core_strip} {
+    set registers {}
+    foreach iterm [[$block findNet $name] getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend registers [list $x $y $iterm]
+        }
+    }
+    set registers [lsort -integer -index 0 $registers]
+    set groups {}
+    set group {}
+    foreach register $registers {
+        if {[llength $group] == $leaf_sinks ||
+            ([llength $group] && [lindex $register 0] - [lindex $group 0 0] > $leaf_span)} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $register
+    }
+    if {[llength $group]} {
+        lappend groups $group
+    }
+    set index 0
+    foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach register $group {
+            incr sum_x [lindex $register 0]
+            incr sum_y [lindex $register 1]
+        }
+        set buffer [odb::dbInst_create $block $leaf_master ${name}_leaf_$index]
+        set leaf [clock_net_create ${name}_leaf_$index]
+        foreach register $group {
+            set iterm [lindex $register 2]
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        [$buffer findITerm A] connect [$block findNet $name]
+        [$buffer findITerm Y] connect $leaf
+        place_clock_buffer $buffer [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        incr index
+    }
+    utl::info FLW 9126 "Register leaves of $name: [llength $groups] for [llength $registers] registers"
+    incr leaves [llength $groups]
+}
+detailed_placement
 global_connect

@@ -167,26 +167,97 @@ set tile_late [tcl::mathfunc::max {*}[lmap group [lrange $groups end-[expr {[lle
 set target [expr {max($top_late, $tile_late)}]
 utl::info FLW 9127 [format "Top registers %.0f to %.0f ps, tile registers up to %.0f ps, %d groups, target %.0f ps" \
     [lindex $arrivals 0] [lindex $arrivals end] $tile_late [llength $groups] $target]
-set added 0
-for {set round 0} {$round < 8} {incr round} {
-    set raised 0
-    foreach group $groups {
-        set name [lindex $group 0]
-        if {[group_arrival $group] < $target - 15.0} {
-            set input [get_pins $name/A]
-            set box [[$block findInst $name] getBBox]
+# GATE STEPS
+# A clock gate all of whose registers come more than a step early is raised as a whole, by step buffers
+# ahead of its clock input: that takes one buffer for the gate where the leaves below it would each take
+# their own, it reaches registers that the gate drives without a leaf buffer, and it clocks the gate later,
+# which the setup of its enable needs: run 24's worst setup path at SS ended on a result buffer's gate,
+# clocked 180 ps before the registers' mean, from res1_ready. A step adds 25 to 35 ps at SS.
+proc upstream_gate {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set driver ""
+        foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$driver getName]
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set inst $driver
+    }
+    return ""
+}
+
+set gate_groups [dict create]
+foreach group $groups {
+    set gate [upstream_gate [lindex $group 0]]
+    if {$gate ne ""} {
+        dict lappend gate_groups $gate $group
+    }
+}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set direct {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+            lappend direct [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {[llength $direct]} {
+        dict lappend gate_groups [$gate getName] [list [$gate getName] $direct 0.0]
+    }
+}
+# Each candidate is an instance with the groups below it. A step goes ahead of the given input pin of every
+# candidate whose latest group comes more than the margin before the target, until none does.
+proc step_rounds {candidates pin margin target step_master} {
+    set added 0
+    for {set round 0} {$round < 8} {incr round} {
+        set raised 0
+        dict for {name group_list} $candidates {
+            if {[tcl::mathfunc::max {*}[lmap group $group_list {group_arrival $group}]] >= $target - $margin} {
+                continue
+            }
+            set input [get_pins $name/$pin]
+            set box [[[ord::get_db_block] findInst $name] getBBox]
             insert_buffer -buffer_cell $step_master -net [get_nets -of_objects $input] -load_pins $input \
                 -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
                 -buffer_name ${name}_step_$round -net_name ${name}_step
             incr raised
         }
+        if {!$raised} {
+            break
+        }
+        incr added $raised
+        estimate_parasitics -placement
     }
-    if {!$raised} {
-        break
-    }
-    incr added $raised
-    estimate_parasitics -placement
+    return $added
 }
+
+# A gate is raised while all its registers are more than a step (up to 35 ps) early, and a leaf or tile
+# driver while its own registers are more than half a step early.
+utl::info FLW 9139 "Step buffers ahead of clock gates: [step_rounds $gate_groups CLK 35.0 $target $step_master]"
+set leaf_candidates [dict create]
+foreach group $groups {
+    dict set leaf_candidates [lindex $group 0] [list $group]
+}
+set added [step_rounds $leaf_candidates A 15.0 $target $step_master]
 set arrivals [lsort -real [lmap pin $top_pins {get_property $pin arrival_max_rise}]]
 set tile_arrivals [lmap pin $tile_pins {get_property $pin arrival_max_rise}]
 utl::info FLW 9128 [format "After %d step buffers: top registers %.0f to %.0f ps, tile pins %.0f to %.0f ps" \

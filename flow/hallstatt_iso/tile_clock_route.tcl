@@ -18,10 +18,12 @@ foreach net [$block getNets] {
         if {$layer eq "M1"} {
             set driver_guide $box
         }
-        if {$layer eq "M5" && [$box dy] > [$box dx] && $pin_guide eq ""} {
+        # The vertical guide at the tile's pin: run 24's router left it on M5, the trial of the banded clock
+        # tree on M3. It becomes the run's M5 guide either way.
+        if {$layer in {M3 M4 M5} && [$box dy] > [$box dx] && $pin_guide eq ""} {
             set tile_pin [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
             lassign [$tile_pin getAvgXY] found pin_x pin_y
-            if {$pin_y >= [$box yMin] && $pin_y <= [$box yMax]} {
+            if {$pin_y >= [$box yMin] && $pin_y <= [$box yMax] && $pin_x >= [$box xMin] && $pin_x <= [$box xMax]} {
                 set pin_guide $box
             }
         }
