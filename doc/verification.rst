@@ -136,7 +136,14 @@ itself), Yosys's slang frontend, as the synthesis reads it, stops with
 ``error: encountered unsupported SVA feature``, and Icarus 13, which runs the four-state check, stops
 with ``syntax error`` and ``Error in property_spec of concurrent assertion item`` even on a property
 without ``$past``. An immediate assertion would need registers of its own to hold the history, which
-changes the design. The two survivors therefore stay, with no test that catches them.
+changes the design. Sign-off's mutants check (``signoff help function``, mutants) draws and runs its
+mutants on the RTL as Yosys reads it, without assertions, so an assertion in the RTL would not take part
+in that check whichever tool accepted it; only the bench, which sees the ports alone, can catch a
+mutant there. Neither survivor can show at a port under the interface's rules: no configuration
+packet is decoded between the end of QUERY and the copy (the lanes are closed until the next QUERY,
+and a packet taken after the end-of-event packet waits in the skid buffer), and a tile writes from its
+band's register in the cycle after that register took the tile's beat, while the next beat that the
+mutant lets in reaches the register only at the edge that ends that cycle. The two survivors therefore stay, with no test that catches them.
 
 A hand-made set of 19 control mutants was also run on scratch copies of the RTL while the bench was
 written. 17 were caught. The two survivors moved the copy from 16 to 15 cycles and removed the drain

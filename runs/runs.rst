@@ -287,3 +287,15 @@ the figure was not taken at that stage.
      - die 81,519
      - 11,840 synthesized
      - ``16_closing_run.rst``
+   * - 25
+     - top, run 24's placement, the clock tree by band with the project's register leaves and gate steps;
+       14 threads
+     - global route (detailed route stopped at its first script, FLW-9131)
+     - +0.69 ps (flow, after repair)
+     - 0.0 ps
+     - +10.0 ps (flow, after repair; -8.7 ps before)
+     - 0
+     - -
+     - die 81,519
+     - 11,840 synthesized
+     - ``17_banded_clock_tree.rst``
