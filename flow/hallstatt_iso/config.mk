@@ -84,7 +84,10 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT)/flow/hallstatt_iso/tile_clock_route.tcl
 # buffers, routed incrementally (ECO_PHYSICAL = 0 leaves both out), then threshold-voltage swaps for setup.
 export PRE_FILLCELL_TCL = $(PROJECT)/flow/hallstatt_iso/eco.tcl
 export ECO_SETUP_MARGIN ?= 5
-export ECO_PHYSICAL ?= 1
+# The physical ECO is off: in run 26 its incremental detailed route stopped on DRT-1231 (a pin without an
+# access point) and the whole top was routed again in the ECO's session, which ended with 1,259 markers
+# after 64 iterations (record 18). Without it, the routed database takes only the threshold-voltage swaps.
+export ECO_PHYSICAL ?= 0
 # The flow reads the strip's port registers about 10 ps nearer the mean than sign-off does (early arrivals
 # against sign-off's late ones, run 18), so the goal for port skew sits that far under sign-off's 44.6 ps.
 export ECO_PORT_SKEW_GOAL ?= 26

@@ -66,3 +66,23 @@ read_spef $::env(ECO_SPEF)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# NAMES
+# The clock tree stage names each register leaf's buffer after its net (clk_core_top_leaf_N and its net
+# of the same name). The netlist then declares a wire and a cell of one name, which Yosys refuses, and the
+# SPEF's name map gives those nets no parasitics (run 26's first sign-off). Every instance that shares its
+# name with a net takes the suffix _buffer here, after the swaps, which name instances as the swap pass
+# found them. A name changes nothing in the placement or the wires.
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] eq "NULL"} {
+        continue
+    }
+    if {[$block findInst ${name}_buffer] ne "NULL"} {
+        utl::error FLW 9149 "Cannot rename $name: ${name}_buffer exists"
+    }
+    $inst rename ${name}_buffer
+    incr renamed
+}
+utl::info FLW 9140 "Instances renamed apart from the net of the same name: $renamed"
