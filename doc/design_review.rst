@@ -246,7 +246,10 @@ The first full pass (run 19) showed one fault of the plan itself.
        floorplan check fails on any logic cell in a channel. Run 24: the
        electrical check passes at every corner (worst 311 ps at SS), and flat
        setup at SS on the load paths is -10.2 ps at ``u_tile_0``'s column
-       selects (run 19: -123.8 ps), so F1 is not yet closed
+       selects (run 19: -123.8 ps). Run 26 closes F1: the electrical check
+       passes at every corner (worst 314 ps at SS) and flat setup at SS is
+       met (+5.3 ps over the whole chip), once the top's registers that launch
+       the load path no longer came late on the clock (record 17)
 
 Review of the floorplan change
 ------------------------------

@@ -237,11 +237,12 @@ The report (``scripts/vt_insertion_report.sh``) counts the threshold-voltage mix
 of the functional cells in each final database, and measures the clock
 insertion from ``clk_core`` to every flop on the hand-off's netlists and SPEF,
 flat, in ``func`` and ``shift`` at SS and FF. It names its run and the commit of
-the databases' checkout. Run 24 (release 1.0, commit ``7a1aae9``) gave the figures below, and
-``shift`` gave the same insertion as ``func``. The top's own flops set the misses, and the tiles'
-flops are within the limits at both corners.
+the databases' checkout. Run 26 (release 1.0, commit ``96b34f3``) gave the figures below, and
+``shift`` gave the same insertion as ``func``. Every level is within the limits at both corners
+(run 24: 597.4 ps of insertion at SS and 127.7 ps of skew at FF, set by the top's result-buffer
+registers).
 
-.. list-table:: Vt mix of the functional cells, run 24 (limits SLVT at most 25%, RVT at least 30%)
+.. list-table:: Vt mix of the functional cells, run 26 (limits SLVT at most 25%, RVT at least 30%)
    :header-rows: 1
    :widths: 34 14 16 16 20
 
@@ -256,17 +257,17 @@ flops are within the limits at both corners.
      - 4,369 (19.8%)
      - 17,442 (78.9%)
    * - ``hallstatt_iso``, own cells
-     - 24,533
-     - 337 (1.4%)
-     - 2,715 (11.1%)
-     - 21,481 (87.6%)
+     - 20,757
+     - 112 (0.5%)
+     - 2,664 (12.8%)
+     - 17,981 (86.6%)
    * - one engine (top and 12 tiles)
-     - 289,721
-     - 3,793 (1.3%)
-     - 55,143 (19.0%)
-     - 230,785 (79.7%)
+     - 285,945
+     - 3,568 (1.2%)
+     - 55,092 (19.3%)
+     - 227,285 (79.5%)
 
-.. list-table:: Clock insertion from ``clk_core`` in ``func``, run 24 (ps; limits 595 ps and 100 ps of skew)
+.. list-table:: Clock insertion from ``clk_core`` in ``func``, run 26 (ps; limits 595 ps and 100 ps of skew)
    :header-rows: 1
    :widths: 30 10 12 12 12 12 12
 
@@ -287,24 +288,24 @@ flops are within the limits at both corners.
    * - the top's own, in the engine
      - SS
      - 3,613
-     - 502.1
-     - 534.0
-     - 597.4 (over)
-     - 95.3
+     - 463.6
+     - 487.5
+     - 511.7
+     - 48.1
    * - the tiles', in the engine
      - SS
      - 30,732
-     - 509.0
-     - 532.9
-     - 565.5
-     - 56.5
+     - 473.0
+     - 496.8
+     - 529.9
+     - 56.9
    * - every flop of the engine
      - SS
      - 34,345
-     - 502.1
-     - 533.0
-     - 597.4 (over)
-     - 95.3
+     - 463.6
+     - 495.8
+     - 529.9
+     - 66.3
    * - ``iso_tile`` alone, from its own pin
      - FF
      - 2,561
@@ -315,17 +316,24 @@ flops are within the limits at both corners.
    * - the top's own, in the engine
      - FF
      - 3,613
-     - 287.8
-     - 314.1
-     - 412.5
-     - 124.7 (over)
+     - 264.6
+     - 283.7
+     - 319.8
+     - 55.2
+   * - the tiles', in the engine
+     - FF
+     - 30,732
+     - 264.3
+     - 279.8
+     - 301.1
+     - 36.8
    * - every flop of the engine
      - FF
      - 34,345
-     - 284.8
-     - 301.7
-     - 412.5
-     - 127.7 (over)
+     - 264.3
+     - 280.2
+     - 319.8
+     - 55.5
 
 Clock reference of the port budgets
 -----------------------------------
@@ -340,7 +348,7 @@ a BUFx2, with the 5% derates, and the mean of the early and late arrival is the
 register's latency. ``shift`` uses the same register and arrivals at each
 corner.
 
-.. list-table:: Reference of the top's port budgets, run 24 (release 1.0)
+.. list-table:: Reference of the top's port budgets, run 26 (release 1.0)
    :header-rows: 1
    :widths: 10 22 48 20
 
@@ -349,21 +357,22 @@ corner.
      - reference register
      - its early and late arrival
    * - SS
-     - 534.0 ps
-     - ``u_gather.g_gather[7].stored_sum[6]$_DFF_P_``
-     - 492.5 and 575.4 ps
+     - 487.5 ps
+     - ``u_result_fifo_1.g_entry[14].stored[16]$_DFF_P_``
+     - 447.6 and 527.5 ps
    * - TT
-     - 394.2 ps
-     - ``u_tower_input.g_band[0].data[80]$_DFF_P_``
-     - 362.8 and 425.6 ps
+     - 357.7 ps
+     - ``u_result_fifo_1.g_entry[7].stored[21]$_DFF_P_``
+     - 328.9 and 386.4 ps
    * - FF
-     - 314.1 ps
-     - ``u_sideband_1.out_threshold[4]$_DFF_P_``
-     - 291.0 and 337.2 ps
+     - 283.7 ps
+     - ``u_result_fifo_0.g_entry[5].stored[16]$_DFF_P_``
+     - 260.3 and 307.1 ps
 
-A neighbour's port register must therefore be clocked 534.0 ps after the edge
-at this engine's ``clk_core`` pin at SS, 394.2 ps at TT and 314.1 ps at FF, for
-the budgets to hold as given (run 19: 532.4, 390.9 and 309.6 ps). Any other
+A neighbour's port register must therefore be clocked 487.5 ps after the edge
+at this engine's ``clk_core`` pin at SS, 357.7 ps at TT and 283.7 ps at FF, for
+the budgets to hold as given (run 24: 534.0, 394.2 and 314.1 ps; the banded
+clock tree of run 26 brought the top's registers earlier). Any other
 arrival moves the budget of every port between the two blocks by the difference.
 
 The tile's budgets are the project's own and are met inside the top. They are
@@ -515,12 +524,15 @@ traced), and the flat path's own register (up to 1.7 ps). ``scan_out[7:0]`` is t
 because in ``func`` the block holds it at 0 through ``scan_en``, while the view, written with
 ``scan_en`` free, keeps its clock-to-output arcs.
 
-On release 1.0's views (run 24, commit ``7a1aae9``) the same comparison reads every port timed in both
+On run 24's views (commit ``7a1aae9``) the same comparison reads every port timed in both
 optimistic again: setup at SS by 28.0 to 45.9 ps into the block and 8.7 to 13.0 ps out of it, and hold
-at FF by 22.7 to 30.6 ps into the block and 13.3 to 18.0 ps out of it.
+at FF by 22.7 to 30.6 ps into the block and 13.3 to 18.0 ps out of it. On run 26's views (release 1.0,
+commit ``96b34f3``) it reads setup at SS 29.8 to 41.6 ps optimistic into the block (270 ports) and 8.9 to
+15.4 ps out of it (55 ports), and hold at FF 17.3 to 24.4 ps into it and 10.2 to 17.9 ps out of it, the
+derates the largest share at every port.
 
-The chip's timing of the block on these views is therefore optimistic at every port, by up to 47 ps of
-setup at SS and 31 ps of hold at FF, and the flat figures are the measure at the ports. The second pass
+The chip's timing of the block on these views is therefore optimistic at every port, by up to 42 ps of
+setup at SS and 25 ps of hold at FF in release 1.0, and the flat figures are the measure at the ports. The second pass
 that the flow has for the tile's views (checks with the derates and the fast view's early
 clock-to-output, behind ``VIEW_PIN_SLEWS``) is not applied to the top's views. TT, ``shift``, setup at
 FF and hold at SS were not compared.
@@ -662,21 +674,13 @@ the block's power mesh, so the chip routes no signal across the block.
 Status
 ------
 
-Release 1.0 is commit ``7a1aae9``, built by run 24. In it ``iso_tile`` is signed off (SIGNOFF PASS,
-also with the release bars) and ``hallstatt_iso`` is not. The block's open items, with run 24's
-figures:
-
-- setup at SS -2.5 ps on 6 endpoints, ``res1_ready`` into the result buffer's clock-gate enables;
-- hold at FF -26.9 ps on 34 endpoints, ``res0_ready`` and ``res1_ready`` into the result buffers'
-  registers, in ``func`` and ``shift``;
-- port skew 63.4 ps at SS, 85.8 ps at TT and 98.3 ps at FF against 44.6 ps, the result buffers'
-  registers the latest;
-- clock slew at TT 96.5 ps on 26 pins against 60 ps;
-- flat timing of the chip: setup at SS -13.1 ps, hold at FF -39.5 ps, insertion 597.4 ps at SS and
-  skew 127.7 ps at FF.
-
-A chip team that integrates release 1.0 must therefore not count on the ``res0_ready`` and
-``res1_ready`` budgets, nor on the port skew that the budgets above assume, until a later release
-closes them. Everything else that sign-off judges passed in run 24: electrical limits at every
-corner, routing with no violation, DRC and LVS, static IR drop (0.62% VDD and 0.78% VSS), power,
-coverage and mutants. The README keeps the full table.
+Release 1.0 is commit ``96b34f3``, built by run 26. In it both ``iso_tile`` and ``hallstatt_iso``
+are signed off (SIGNOFF PASS in the plain run and with the release bars), and the project's flat timing
+of the chip passes: setup at SS +5.3 ps, hold at FF +4.6 ps, insertion at most 529.9 ps at SS and skew
+66.3 ps at SS and 55.5 ps at FF over all 34,345 flops. The top's own margins are small: setup at SS
++6.2 ps and hold at FF +4.9 ps in sign-off. Port skew at the top is 24.2, 31.1 and 36.0 ps at SS, TT and
+FF (at most 44.6). Run 26 reached that state from a clean checkout through the top's detailed route
+and was continued from the routed database after its physical ECO failed (runs/18_closing_run.rst);
+the physical ECO is off in this release. The block's views are optimistic against flat timing by the
+figures in the comparison above, so a chip team that times the block on its Liberty keeps that margin
+in hand. The README keeps the full table.

@@ -299,3 +299,16 @@ the figure was not taken at that stage.
      - die 81,519
      - 11,840 synthesized
      - ``17_banded_clock_tree.rst``
+   * - 26
+     - both, ``make signoff`` from a clean checkout of ``fb25c61`` through the top's detailed route, the
+       physical ECO failed (DRT-1231, then 1,259 markers), continued at ``96b34f3`` from the ECO stage
+       with threshold-voltage swaps only; 14 threads; release 1.0
+     - tile SIGNOFF PASS; top SIGNOFF PASS; flat timing passes
+     - +6.2 ps (top, SS); flat +5.3 ps
+     - 0.0 ps
+     - +4.9 ps (top, FF); flat +4.6 ps
+     - 0
+     - 0 (detailed route; the failed ECO's reroute left 1,259 and was not kept)
+     - die 81,519
+     - 11,840 synthesized
+     - ``18_closing_run.rst``

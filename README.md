@@ -10,110 +10,94 @@ instances of the tile `iso_tile` and the top `hallstatt_iso`.
 
 ![routed top](doc/images/hallstatt_iso_route.png)
 
-The routed top, run 24 (240.2 by 339.4 um): twelve tiles in three columns and four rows, the spine
+The routed top, run 26 (240.2 by 339.4 um): twelve tiles in three columns and four rows, the spine
 across the middle and the strip along the north edge. The load buses run down the columns on M7 over
 the three northern tile rows (pink), one gcell column each, with their repeaters in the row channels
 and on the spine. Picture from `flow/hallstatt_iso/save_image.tcl`, as `make top-image` draws it.
 
 ## Targets and measured results
 
-Figures are from run 24 (commit `7a1aae9`) unless the row names another run.
+Figures are from run 26 (commit `96b34f3`, runs/18_closing_run.rst) unless the row names another run.
 
 | target | limit | tile | top | from |
 |---|---|---|---|---|
-| setup, func | 0.892 ns, slack >= 0 | SS +14.9, TT +108.2, FF +153.2 ps | SS -2.5 (open), TT +133.3, FF +195.5 ps | sign-off |
-| hold, func | slack >= 0 | SS +15.8, TT +6.8, FF +5.5 ps | SS +14.4, TT +9.9, FF -26.9 ps (open) | sign-off |
-| setup / hold, shift at 10 ns | slack >= 0 | SS +6.70 ns / FF +5.5 ps | SS +6.45 ns / FF -26.9 ps (open) | sign-off |
+| setup, func | 0.892 ns, slack >= 0 | SS +14.9, TT +108.2, FF +153.2 ps | SS +6.2, TT +131.5, FF +194.9 ps | sign-off |
+| hold, func | slack >= 0 | SS +15.8, TT +6.8, FF +5.5 ps | SS +19.9, TT +11.8, FF +4.9 ps | sign-off |
+| setup / hold, shift at 10 ns | slack >= 0 | SS +6.70 ns / FF +5.5 ps | SS +6.47 ns / FF +4.9 ps | sign-off |
 | uncertainty, derates | 27 / 8 ps, 5% | sdc passed | sdc passed | sign-off |
-| mean clock arrival at the registers, the port budgets' reference | | 292.0 ps SS (tile alone) | 534.0 ps SS, 394.2 ps TT, 314.1 ps FF | hand-off SDC |
-| port skew from the registers' mean | 44.6 ps | 23.9 ps | 63.4 ps SS, 85.8 ps TT, 98.3 ps FF (open) | sign-off |
-| clock slew at TT | 60 ps | 28.8 ps | 96.5 ps, 26 pins (open) | sign-off |
-| data slew | 320 ps | 237 ps | 311 ps | sign-off |
-| insertion, chip pin to any flop | <= 595 ps | 292 ps (tile alone) | 597.4 ps flat at SS (open) | `scripts/flat_timing.sh` |
-| skew over all flops | <= 100 ps | 34 ps (tile alone) | 95.3 ps flat at SS, 127.7 ps at FF (open) | `scripts/flat_timing.sh` |
-| flat timing, func | slack >= 0 | | setup -13.1 ps SS, hold -39.5 ps FF (open) | `scripts/flat_timing.sh` |
+| mean clock arrival at the registers, the port budgets' reference | | 292.0 ps SS (tile alone) | 487.5 ps SS, 357.7 ps TT, 283.7 ps FF | sign-off clocks |
+| port skew from the registers' mean | 44.6 ps | 23.9 ps | 24.2 ps SS, 31.1 ps TT, 36.0 ps FF | sign-off |
+| clock slew at TT | 60 ps | 28.8 ps | 31.3 ps | sign-off |
+| data slew | 320 ps | 237 ps | 314 ps | sign-off |
+| insertion, chip pin to any flop | <= 595 ps | 292 ps (tile alone) | 529.9 ps flat at SS | `scripts/clock_insertion.sh` |
+| skew over all flops | <= 100 ps | 34 ps (tile alone) | 66.3 ps flat at SS, 55.5 ps at FF | `scripts/clock_insertion.sh` |
+| flat timing, func | slack >= 0 | | setup +5.3 ps SS, hold +4.6 ps FF | `scripts/flat_timing.sh` |
 | latency, uncontended | <= 16 cycles | | 13 | bench workload |
 | event time, uniform | <= 504 cycles | | 214 (clean event 196) | bench workload |
-| Vt mix | SLVT <= 25%, RVT >= 30% | RVT 78.9%, LVT 19.8%, SLVT 1.3% | RVT 87.6%, LVT 11.1%, SLVT 1.4% | `scripts/vt_mix.py` |
+| Vt mix | SLVT <= 25%, RVT >= 30% | RVT 78.9%, LVT 19.8%, SLVT 1.3% | RVT 86.6%, LVT 12.8%, SLVT 0.5% | `scripts/vt_mix.py` |
 | utilization, tile | 60% | 64.3% routed, 57% placed | | sign-off; run 8 |
 | tile aspect | near square | 1.00 (69.39 um) | | |
-| channels | <= 12 um, repeaters only | | 8 um; placed: buffers and inverters only; final: 3 hold buffers (HB4xp67) in one channel (open) | `scripts/check_floorplan.py` |
+| channels | <= 12 um, repeaters only | | 8 um; buffers (hold buffers included) and inverters only, placed and final | `scripts/check_floorplan.py` |
 | die area | tile <= 4,900 um2, top <= 83,000 um2 | 69.39 x 69.39 um (4,815 um2) | 240.2 x 339.4 um (81,519 um2) | sign-off goals |
-| static IR drop | tile 1.0%, top 2.0% | 0.22% | 0.62% VDD, 0.78% VSS | sign-off ir |
-| power, workload at TT | | 1.408 mW | 24.48 mW | sign-off power |
+| static IR drop | tile 1.0%, top 2.0% | 0.22% | 0.60% VDD, 0.82% VSS | sign-off ir |
+| power, workload at TT | | 1.408 mW | 24.93 mW | sign-off power |
 | routing layers | tile M1-M6, top M1-M7 | routing passed | routing passed | sign-off |
 | DRC, LVS | clean | clean, 0 routing violations | clean, 0 routing violations | sign-off |
 | coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 29 of 30, 20 of 20 | 100%, 29 of 30, 19 of 20 | sign-off |
-| cells | ceilings 72,000 and 48,000 | 18,330 synthesized | 11,157 own cells (24,533 placed) | sign-off size |
+| cells | ceilings 72,000 and 48,000 | 18,330 synthesized | 11,157 own cells (20,757 placed) | sign-off size |
 | scan | 4 chains a tile, 8 at the top | 4 x 640 to 641 | 8 x 4,291 to 4,295, shift simulation passed | `tests/scan/run.sh` |
 
 ## Status
 
-The design is **not signed off**. The closing `make signoff` (run 24, a clean checkout of `2c1c184`
-continued at `7a1aae9` from the top's ECO, runs/16_closing_run.rst) gives:
+Both levels give **SIGNOFF PASS** in the closing run, run 26, also with `--release`, and so does every project check of
+`make signoff` (21 of 21 steps passed). That run was not one pass from a clean checkout: it ran from a clean clone
+of `fb25c61` through the top's detailed route, its physical ECO failed (the incremental route stopped
+on DRT-1231 and the full reroute of its fallback ended with 1,259 markers), and it was continued from the
+routed database at `96b34f3`, which leaves the physical ECO off and renames 21 leaf buffers apart from
+their nets. `96b34f3` changes only the ECO stage's script, its setting and `signoff/pending`
+(runs/18_closing_run.rst). No `make signoff` of `96b34f3` from a clean checkout has been made. Later commits change documents and records only.
 
-- `iso_tile`: **SIGNOFF PASS**, also with `--release`.
-- `hallstatt_iso`: **SIGNOFF FAIL** in that run, on three checks, each now a row of `signoff/pending`
-  with its figure and what limits it:
-  - slack: setup at SS -2.5 ps on 6 endpoints (`res1_ready` into the result buffer's clock-gate
-    enables), hold at FF -26.9 ps on 34 endpoints in `func` and `shift` (`res0_ready` and `res1_ready`
-    into the result buffers' registers);
-  - clocks: port skew 63.4 ps at SS, 85.8 at TT and 98.3 at FF (at most 44.6; the result buffers'
-    registers come late), and clock slew at TT 96.5 ps on 26 pins (at most 60);
-  - electrical: nothing fails any more, and the run failed only on the pending row left from run 19,
-    which is now removed.
+What closed the top (runs/17_banded_clock_tree.rst): the top's register tree had been rooted in the
+north strip, so the spine's ungated registers, the result buffers' among them, took their clock 150 um up
+and back. Each band now has a branch of its own, the registers a branch clocks directly get leaves of at
+most 32 registers over 32 um with the driver at the centre, and clock gates whose registers are all
+early are raised as a whole. Against run 24: setup at SS from -2.5 to +6.2 ps, hold at FF from -26.9 to
++4.9 ps, port skew at FF from 98.3 to 36.0 ps, clock slew at TT from 96.5 to 31.3 ps, flat setup from
+-13.1 to +5.3 ps, flat hold from -39.5 to +4.6 ps, flat insertion from 597.4 to 529.9 ps and skew at FF
+from 127.7 to 55.5 ps.
 
-  With the pending rows now committed, `signoff run --only slack,clocks,electrical` on run 24's
-  build reads slack and clocks OPEN and electrical PASS. The other 25 checks passed in run 24, but no
-  whole run was made with those rows, so the top's verdict stands as FAIL.
-- The project's checks in `make signoff`: 14 passed and 5 failed. Besides the top's sign-off and the
-  flat timing, insertion and Vt/insertion report (all on the figures below), the floorplan check of
-  the final top fails on three hold buffers (`HB4xp67`, delay buffers placed by hold
-  repair) in the column channel between `u_tile_11` and `u_tile_10`, where the plan admits
-  repeaters and clock buffers only.
-- Flat timing of the chip (`scripts/flat_timing.sh`, run 24) misses setup at SS by 13.1 ps at 17
-  endpoints (run 19: -123.8 ps at 70) and hold at FF by 39.5 ps at 95 endpoints (run 19: +6.9 ps).
-  Insertion is 597.4 ps at SS (limit 595) and skew 127.7 ps at FF (limit 100), both set by the
-  result buffers' registers.
+Open points:
 
-What closed since run 19: the top's data slew (the load buses repeated in the row channels and on
-M7 over the tiles, worst 311 ps against 320), the detailed route of those buses (one M7 column each,
-0 violations, record 15), the ECO stage without a full reroute (record 13, and record 16 for its
-global route), content-based make, and most of the flat setup miss. What did not: the top's clock
-(port skew, one leaf's slew, insertion and skew over the whole chip), which the leaf clustering and
-step buffers of the clock tree stage moved rather than closed, and with it the hold and setup of the
-result-buffer ports. The last complete run in which the top's slack and port skew passed is run 19
-(commit `bfa1ae7`: setup +9.5 ps, hold +6.9 ps, port skew 32.6 ps at FF), with the data slew and flat
-setup open.
-
-Other open points:
-
-- The tiles' and the top's timing views are written with ideal edges at their pins and without
-  derates on their checks, so timing on them is optimistic. In run 24, over the 20 worst paths, the
-  tiles' views read 12.5 to 85.3 ps of setup at SS too much into the tiles (run 19: 65 to 183 ps,
-  record 10), and the top's views 28.0 to 45.9 ps of setup at SS and 22.7 to 30.6 ps of hold at FF
-  too much at its inputs (`doc/integration.rst`).
-  The flow's fix for the tile (`VIEW_PIN_SLEWS`) is off, because the top's global placement diverged
-  on such views.
-- Two mutants survive at the top. No test at the ports reaches them, and the assertions that would
-  are rejected by the synthesis frontend and by Icarus (`doc/verification.rst`).
-- The tile's hold margin at FF is 5.5 ps.
+- The physical ECO (`ECO_PHYSICAL` 1: port-register clock swaps and hold repair on the routed
+  database, routed incrementally) does not work on this database: run 26's incremental route stopped on
+  DRT-1231 and the fallback's full reroute did not converge. It is off; the routed database takes
+  threshold-voltage swaps only (3 in run 26). Why the fallback's reroute left 1,259 markers on clock nets
+  was not traced.
+- The tiles' and the top's timing views are written with ideal edges at their pins and without derates
+  on their checks, so timing on them is optimistic. In run 26, over the 20 worst paths, the tiles' views
+  read 11.2 to 72.0 ps of setup at SS too much into the tiles, mostly from the pin slew and the derates,
+  and 17.4 to 30.3 ps out of them; the top's views read 29.8 to 41.6 ps of setup at SS and 17.3 to 24.4 ps
+  of hold at FF too much at its inputs, and 8.9 to 15.4 and 10.2 to 17.9 ps at its outputs, mostly from
+  the derates (`doc/integration.rst`). The flow's fix for the tile (`VIEW_PIN_SLEWS`) is off, because the
+  top's global placement diverged on such views.
+- Two mutants survive at the top; neither can show at a port, and sign-off's mutants run without RTL
+  assertions (`doc/verification.rst`).
+- The top's hold margin at FF is 4.9 ps in sign-off and 4.6 ps flat; the tile's is 5.5 ps.
 
 ## Release 1.0
 
-Release 1.0 is commit `7a1aae9`, built by run 24. Its `make signoff` took 106 min from a clean
-checkout of `2c1c184` to the top's ECO, where it stopped (GRT-0116), and then 57 min for the ECO at
-`7a1aae9` and 50 min from the top's final stage through the hand-off, the sign-off and the project's
-checks (`7a1aae9` changes `flow/hallstatt_iso/eco_route.tcl` and documents only). `signoff run
---release` then gave:
+Release 1.0 is commit `96b34f3`, built by run 26. Its `make signoff` ran 16:38 to 19:47 UTC from a clean
+checkout of `fb25c61` to the end of the failed physical ECO (3 h 9 min, 97 min of it in that ECO), then
+1 min for the ECO stage at `96b34f3` (20:24 to 20:25) and 53 min (20:25 to 21:19) for the top's final
+stage, the hand-off, the sign-off and the project's checks. `signoff run --release` then gave:
 
 | level | plain run | `--release` |
 |---|---|---|
-| `iso_tile` | SIGNOFF PASS | SIGNOFF PASS (27 passed) |
-| `hallstatt_iso` | SIGNOFF FAIL (slack, clocks, electrical) | SIGNOFF FAIL (26 passed; slack, clocks, electrical) |
+| `iso_tile` | SIGNOFF PASS (26 passed) | SIGNOFF PASS (27 passed) |
+| `hallstatt_iso` | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
 
-The open items are those of the status above, with the same figures. `make handoff` in that run wrote
-every view listed below, and `scripts/check_views.sh` read them back: it passed, and the slacks it read equal sign-off's in both modes at every corner.
+`make handoff` in that run wrote every view listed below, and `scripts/check_views.sh` read them back
+(it passed, and the slacks it read equal sign-off's in both modes at every corner of both levels).
 
 ## Hand-off
 
