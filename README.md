@@ -85,7 +85,7 @@ Open points:
 - The top's hold margin at FF is 4.9 ps in sign-off and 4.6 ps flat; the tile's is 5.5 ps.
 - The channel check counts the library's hold buffers (`HB`) with the buffers that the plan admits in a
   channel, since `fb25c61`; run 24's three hold buffers in the south row channel, which failed it then,
-  would pass it now. Run 26 has no hold buffer in a channel, since its ECO made no hold repair.
+  would pass it now. Run 26's final database has no `HB` cell at all (its ECO made no hold repair).
 
 ## Release 1.0
 
