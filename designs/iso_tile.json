@@ -42,7 +42,8 @@
     ],
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=config"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1546,11 +1546,11 @@ module hallstatt_iso_tb;
   task automatic run_config();
     int event_index;
     int same_cycle;
-    watchdog_edges = 12000;
+    watchdog_edges = 15000;
     set_sinks(100);
     start_run();
-    for (int e = 0; e < 13; e++) begin
-      source.push_map(e == 5 ? MAP_DENSE : (e == 6 ? MAP_SMALL : MAP_SPARSE));
+    for (int e = 0; e < 16; e++) begin
+      source.push_map(e == 5 || e >= 14 ? MAP_DENSE : (e == 6 ? MAP_SMALL : MAP_SPARSE));
     end
 
     // lane 0 alone writes, event 0 runs at the reset values
@@ -1675,6 +1675,28 @@ module hallstatt_iso_tb;
     wait_phase(PHASE_LOAD, event_index);
     source.config_candidates(event_index);
     source.config_ends();
+
+    // inner 6 and then 7, outer 9: the towers one and two rows or columns away (squared distance 5)
+    // leave the ring while those at 8 and 9 stay, on dense maps, with candidates at the middle of
+    // every tile, so that each tile's whole ring lies inside it
+    event_index = 13;
+    wait_phase(PHASE_LOAD, event_index);
+    source.config_candidates(event_index);
+    source.push_config(0, 0, 6, event_index);
+    source.push_config(0, 1, 9, event_index);
+    source.config_ends();
+
+    for (event_index = 14; event_index < 16; event_index++) begin
+      wait_phase(PHASE_LOAD, event_index);
+      for (int t = 0; t < MAP_ETA / TILE_ETA * TILE_COLS; t++) begin
+        source.push_candidate(t % 2, source.random_pt(), (t / TILE_COLS) * TILE_ETA + 3 + t % 2,
+                              (t % TILE_COLS) * TILE_PHI + 4 + t % 2);
+      end
+      if (event_index == 14) begin
+        source.push_config(1, 0, 7, event_index);
+      end
+      source.config_ends();
+    end
     drain();
 
     same_cycle = 0;
