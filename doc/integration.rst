@@ -237,12 +237,12 @@ The report (``scripts/vt_insertion_report.sh``) counts the threshold-voltage mix
 of the functional cells in each final database, and measures the clock
 insertion from ``clk_core`` to every flop on the hand-off's netlists and SPEF,
 flat, in ``func`` and ``shift`` at SS and FF. It names its run and the commit of
-the databases' checkout. Run 26 (release 1.0, commit ``96b34f3``) gave the figures below, and
-``shift`` gave the same insertion as ``func``. Every level is within the limits at both corners
+the databases' checkout. Run 27, the release run of release 1.0 (commit ``96b34f3``), gave the figures
+below, the same as run 26's, and ``shift`` gave the same insertion as ``func``. Every level is within the limits at both corners
 (run 24: 597.4 ps of insertion at SS and 127.7 ps of skew at FF, set by the top's result-buffer
 registers).
 
-.. list-table:: Vt mix of the functional cells, run 26 (limits SLVT at most 25%, RVT at least 30%)
+.. list-table:: Vt mix of the functional cells, run 27 (limits SLVT at most 25%, RVT at least 30%)
    :header-rows: 1
    :widths: 34 14 16 16 20
 
@@ -267,7 +267,7 @@ registers).
      - 55,092 (19.3%)
      - 227,285 (79.5%)
 
-.. list-table:: Clock insertion from ``clk_core`` in ``func``, run 26 (ps; limits 595 ps and 100 ps of skew)
+.. list-table:: Clock insertion from ``clk_core`` in ``func``, run 27 (ps; limits 595 ps and 100 ps of skew)
    :header-rows: 1
    :widths: 30 10 12 12 12 12 12
 
@@ -348,7 +348,7 @@ a BUFx2, with the 5% derates, and the mean of the early and late arrival is the
 register's latency. ``shift`` uses the same register and arrivals at each
 corner.
 
-.. list-table:: Reference of the top's port budgets, run 26 (release 1.0)
+.. list-table:: Reference of the top's port budgets, run 27 (release 1.0)
    :header-rows: 1
    :widths: 10 22 48 20
 
@@ -526,8 +526,8 @@ because in ``func`` the block holds it at 0 through ``scan_en``, while the view,
 
 On run 24's views (commit ``7a1aae9``) the same comparison reads every port timed in both
 optimistic again: setup at SS by 28.0 to 45.9 ps into the block and 8.7 to 13.0 ps out of it, and hold
-at FF by 22.7 to 30.6 ps into the block and 13.3 to 18.0 ps out of it. On run 26's views (release 1.0,
-commit ``96b34f3``) it reads setup at SS 29.8 to 41.6 ps optimistic into the block (270 ports) and 8.9 to
+at FF by 22.7 to 30.6 ps into the block and 13.3 to 18.0 ps out of it. On run 27's views (release 1.0, commit
+``96b34f3``; run 26 gave the same tables) it reads setup at SS 29.8 to 41.6 ps optimistic into the block (270 ports) and 8.9 to
 15.4 ps out of it (55 ports), and hold at FF 17.3 to 24.4 ps into it and 10.2 to 17.9 ps out of it, the
 derates the largest share at every port.
 
@@ -674,13 +674,14 @@ the block's power mesh, so the chip routes no signal across the block.
 Status
 ------
 
-Release 1.0 is commit ``96b34f3``, built by run 26. In it both ``iso_tile`` and ``hallstatt_iso``
-are signed off (SIGNOFF PASS in the plain run and with the release bars), and the project's flat timing
-of the chip passes: setup at SS +5.3 ps, hold at FF +4.6 ps, insertion at most 529.9 ps at SS and skew
-66.3 ps at SS and 55.5 ps at FF over all 34,345 flops. The top's own margins are small: setup at SS
-+6.2 ps and hold at FF +4.9 ps in sign-off. Port skew at the top is 24.2, 31.1 and 36.0 ps at SS, TT and
-FF (at most 44.6). Run 26 reached that state from a clean checkout through the top's detailed route
-and was continued from the routed database after its physical ECO failed (runs/18_closing_run.rst);
-the physical ECO is off in this release. The block's views are optimistic against flat timing by the
-figures in the comparison above, so a chip team that times the block on its Liberty keeps that margin
-in hand. The README keeps the full table.
+Release 1.0 is commit ``96b34f3``, built by run 27: one ``make signoff`` from a clean checkout of that
+commit (2 h 15 min), then ``signoff run --release`` on each level (runs/19_release_run.rst). In it both
+``iso_tile`` and ``hallstatt_iso`` are signed off (SIGNOFF PASS in the plain run and with the release
+bars), every project check passes, and the project's flat timing of the chip passes: setup at SS
++5.3 ps, hold at FF +4.6 ps, insertion at most 529.9 ps at SS and skew 66.3 ps at SS and 55.5 ps at FF
+over all 34,345 flops. The top's own margins are small: setup at SS +6.2 ps and hold at FF +4.9 ps in
+sign-off. Port skew at the top is 24.2, 31.1 and 36.0 ps at SS, TT and FF (at most 44.6). Run 27 gave
+the same figures as run 26, which had reached them through a continuation after its physical ECO
+failed (runs/18_closing_run.rst); the physical ECO is off in this release. The block's views are
+optimistic against flat timing by the figures in the comparison above, so a chip team that times the
+block on its Liberty keeps that margin in hand. The README keeps the full table.

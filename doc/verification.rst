@@ -2,7 +2,7 @@ Verification
 ============
 
 The engine is verified at the top level by one self-checking testbench, ``tb/hallstatt_iso_tb.sv``,
-written from the interface specification by someone other than the RTL's authors. It drives the
+written from the interface specification, independently of the RTL. It drives the
 three input interfaces and the two result lanes, keeps its own model of the function and of the
 configuration rule, and checks every result's id, flag and sum in order on each lane. The tile is
 tested where it stands, as ``dut.u_tile_0`` of the same bench. The Python reference model in
@@ -44,7 +44,8 @@ Runs
        events, and the last candidates of an event reading the towers that the next map overwrites
    * - ``test=config``
      - both lanes writing one register in one event and in one cycle, changes at the tail of an event,
-       radii 0 and 15, inner above outer, values above 15, ignored addresses, threshold edges
+       radii 0 and 15, inner above outer, values above 15, ignored addresses, threshold edges, and
+       inner 6 and then 7 with outer 9 on dense maps, with a candidate at the middle of every tile
    * - ``test=geometry``
      - outer radius 15, every tile corner, map edges, candidates partly and wholly off the map,
        reserved packets, saturation at 65535 and the clamp at zero
@@ -149,6 +150,46 @@ A hand-made set of 19 control mutants was also run on scratch copies of the RTL 
 written. 17 were caught. The two survivors moved the copy from 16 to 15 cycles and removed the drain
 counter before LOAD. Both only change internal margins, because the tower-load path to the tile
 registers is long enough that LOAD starting earlier still finds every query done.
+
+The tile
+~~~~~~~~
+
+Sign-off's bench for the tile is this bench with the tile standing as ``dut.u_tile_0``; only that copy
+carries the mutant. Up to run 27 (release 1.0) it ran the workload alone, and one mutant of 30 survived
+there in every run: mutant 5, bit 1 of ``inner_r2`` stuck at 0 in the comparison of the inner squared
+radius with squared distance 5 (``rtl/iso_annulus_mask.sv:51``, the towers one row and two columns
+away, or two rows and one column). It shows only when the inner squared radius is 6 or 7, which no
+run of the bench wrote: the mutant then reads 4 or 5 and keeps those towers in the ring. All eight runs
+passed on it (its sign-off build, run by hand with each run's plusargs).
+
+Commit ``7828928`` adds three events to ``test=config``: the configuration writes inner 6 and outer 9,
+the next event runs on a dense map with a candidate at the middle of every tile and writes inner 7,
+and the last runs with it. The tile's bench now runs ``test=config`` beside the workload
+(``designs/iso_tile.json``). ``signoff run --only design,bench,gatesim,coverage,mutants -j 4`` on that
+commit, with run 27's netlists, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench and gate-level runs
+     - lines and branches
+     - mutants, all modules
+     - mutants, control logic
+   * - ``iso_tile``
+     - passed (2 runs; 4 gate-level items)
+     - 76 of 76, 9 of 9
+     - 30 of 30, mutant 5 caught by ``test=config``
+     - 20 of 20
+   * - ``hallstatt_iso``
+     - passed (8 runs; 16 gate-level items)
+     - 396 of 396, 118 of 118
+     - 29 of 30 (mutant 10 survives)
+     - 19 of 20 (mutant 96 survives)
+
+The top's two survivors are those above. The workload's figures are unchanged (latency 13 cycles, event
+214 and 196, as the workload itself is unchanged), and the release's own sign-off ran on the bench
+before this change.
 
 Own checks
 ----------

@@ -312,3 +312,15 @@ the figure was not taken at that stage.
      - die 81,519
      - 11,840 synthesized
      - ``18_closing_run.rst``
+   * - 27
+     - both, ``make signoff`` from a clean checkout of ``96b34f3`` in one pass (2 h 15 min), then
+       ``signoff run --release`` on each level; 14 threads; release 1.0
+     - tile SIGNOFF PASS; top SIGNOFF PASS, also with ``--release``; every project check passes
+     - +6.2 ps (top, SS); flat +5.3 ps
+     - 0.0 ps
+     - +4.9 ps (top, FF); flat +4.6 ps
+     - 0
+     - 0 (detailed route)
+     - die 81,519
+     - 11,840 synthesized
+     - ``19_release_run.rst``

@@ -10,14 +10,15 @@ instances of the tile `iso_tile` and the top `hallstatt_iso`.
 
 ![routed top](doc/images/hallstatt_iso_route.png)
 
-The routed top, run 26 (240.2 by 339.4 um): twelve tiles in three columns and four rows, the spine
+The routed top, run 27 (240.2 by 339.4 um): twelve tiles in three columns and four rows, the spine
 across the middle and the strip along the north edge. The load buses run down the columns on M7 over
 the three northern tile rows (pink), one gcell column each, with their repeaters in the row channels
 and on the spine. Picture from `flow/hallstatt_iso/save_image.tcl`, as `make top-image` draws it.
 
 ## Targets and measured results
 
-Figures are from run 26 (commit `96b34f3`, runs/18_closing_run.rst) unless the row names another run.
+Figures are from run 27, the release run (commit `96b34f3`, runs/19_release_run.rst), unless the row names
+another run. Run 26 (runs/18_closing_run.rst) gave the same figures in every row.
 
 | target | limit | tile | top | from |
 |---|---|---|---|---|
@@ -43,19 +44,18 @@ Figures are from run 26 (commit `96b34f3`, runs/18_closing_run.rst) unless the r
 | power, workload at TT | | 1.408 mW | 24.93 mW | sign-off power |
 | routing layers | tile M1-M6, top M1-M7 | routing passed | routing passed | sign-off |
 | DRC, LVS | clean | clean, 0 routing violations | clean, 0 routing violations | sign-off |
-| coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 29 of 30, 20 of 20 | 100%, 29 of 30, 19 of 20 | sign-off |
+| coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 29 of 30, 20 of 20; 30 of 30 with the bench of `7828928` | 100%, 29 of 30, 19 of 20 | sign-off; `signoff run --only` for `7828928` |
 | cells | ceilings 72,000 and 48,000 | 18,330 synthesized | 11,157 own cells (20,757 placed) | sign-off size |
 | scan | 4 chains a tile, 8 at the top | 4 x 640 to 641 | 8 x 4,291 to 4,295, shift simulation passed | `tests/scan/run.sh` |
 
 ## Status
 
-Both levels give **SIGNOFF PASS** in the closing run, run 26, also with `--release`, and so does every project check of
-`make signoff` (21 of 21 steps passed). That run was not one pass from a clean checkout: it ran from a clean clone
-of `fb25c61` through the top's detailed route, its physical ECO failed (the incremental route stopped
-on DRT-1231 and the full reroute of its fallback ended with 1,259 markers), and it was continued from the
-routed database at `96b34f3`, which leaves the physical ECO off and renames 21 leaf buffers apart from
-their nets. `96b34f3` changes only the ECO stage's script, its setting and `signoff/pending`
-(runs/18_closing_run.rst). No `make signoff` of `96b34f3` from a clean checkout has been made. Later commits change documents and records only.
+Both levels give **SIGNOFF PASS** in run 27, also with `--release`, and so does every project check of
+`make signoff` (21 of 21 steps passed). Run 27 is one `make signoff` from a clean checkout of `96b34f3`,
+the release commit, in one pass (runs/19_release_run.rst). It repeats run 26 exactly: the same routing
+violations at every iteration, the same three threshold-voltage swaps, and the same sign-off figures at
+both levels. Run 26 had reached them only through a continuation at `96b34f3` after its physical ECO
+failed (runs/18_closing_run.rst).
 
 What closed the top (runs/17_banded_clock_tree.rst): the top's register tree had been rooted in the
 north strip, so the spine's ungated registers, the result buffers' among them, took their clock 150 um up
@@ -81,26 +81,31 @@ Open points:
   the derates (`doc/integration.rst`). The flow's fix for the tile (`VIEW_PIN_SLEWS`) is off, because the
   top's global placement diverged on such views.
 - Two mutants survive at the top; neither can show at a port, and sign-off's mutants run without RTL
-  assertions (`doc/verification.rst`).
+  assertions (`doc/verification.rst`). The tile's one survivor of release 1.0 (mutant 5, bit 1 of the
+  inner squared radius stuck at 0 in one comparison) is caught by the configuration events that
+  `7828928` adds to the bench, after the release.
 - The top's hold margin at FF is 4.9 ps in sign-off and 4.6 ps flat; the tile's is 5.5 ps.
 - The channel check counts the library's hold buffers (`HB`) with the buffers that the plan admits in a
   channel, since `fb25c61`; run 24's three hold buffers in the south row channel, which failed it then,
-  would pass it now. Run 26's final database has no `HB` cell at all (its ECO made no hold repair).
+  would pass it now. The final databases of runs 26 and 27 have no `HB` cell at all (their ECO made no
+  hold repair).
 
 ## Release 1.0
 
-Release 1.0 is commit `96b34f3`, built by run 26. Its `make signoff` ran 16:38 to 19:47 UTC from a clean
-checkout of `fb25c61` to the end of the failed physical ECO (3 h 9 min, 97 min of it in that ECO), then
-1 min for the ECO stage at `96b34f3` (20:24 to 20:25) and 53 min (20:25 to 21:19) for the top's final
-stage, the hand-off, the sign-off and the project's checks. `signoff run --release` then gave:
+Release 1.0 is commit `96b34f3`, built by run 27. Its `make signoff` ran from a clean clone of that
+commit under `env -i` with an empty home, with 14 threads on the 15-core machine, from 21:57 to
+00:12 UTC (8,097 s, 2 h 15 min), and ended `signoff: 21 passed, 0 failed`. `signoff run --release`
+then ran on its build:
 
-| level | plain run | `--release` |
+| level | plain run (in `make signoff`) | `--release` |
 |---|---|---|
-| `iso_tile` | SIGNOFF PASS (26 passed) | SIGNOFF PASS (27 passed) |
-| `hallstatt_iso` | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
+| `iso_tile` | SIGNOFF PASS (26 passed) | SIGNOFF PASS (27 passed, 585 s) |
+| `hallstatt_iso` | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed, 1,357 s) |
 
 `make handoff` in that run wrote every view listed below, and `scripts/check_views.sh` read them back
-(it passed, and the slacks it read equal sign-off's in both modes at every corner of both levels).
+(it passed, and the slacks it read equal sign-off's in both modes at every corner of both levels). The
+51 text views (Liberty, LEF, netlists, SPEF, SDC) equal run 26's apart from their date lines; the GDS
+files were not compared. Open items of the release, with their figures, are the open points above.
 
 ## Hand-off
 
