@@ -324,3 +324,15 @@ the figure was not taken at that stage.
      - die 81,519
      - 11,840 synthesized
      - ``19_release_run.rst``
+   * - 28
+     - top, run 27's routed database in a clean clone of ``e81cee9``, the physical ECO with the
+       non-default rules taken off (``ECO_PHYSICAL=1``), then ``make signoff``; 14 threads
+     - tile SIGNOFF PASS; top SIGNOFF PASS; every project check passes
+     - +5.9 ps (top, SS); flat +5.4 ps
+     - 0.0 ps
+     - +5.9 ps (top, FF); flat +5.9 ps
+     - 0
+     - 0 (detailed route and the ECO's incremental route)
+     - die 81,519
+     - 11,840 synthesized
+     - ``20_eco_route_rules.rst``

@@ -69,12 +69,18 @@ from 127.7 to 55.5 ps.
 Open points:
 
 - The physical ECO (`ECO_PHYSICAL` 1: port-register clock swaps and hold repair on the routed
-  database, routed incrementally) does not work on this database: run 26's incremental route stopped on
-  DRT-1231 and the fallback's full reroute did not converge. It is off; the routed database takes
-  threshold-voltage swaps only (3 in run 26). Why the fallback's reroute left 1,259 markers on clock nets
-  was not traced.
+  database, routed incrementally) is off in release 1.0, where the routed database takes
+  threshold-voltage swaps only (3 in run 27). Run 26's ECO had failed because a router in a later
+  session holds the routed clock wires to the clock tree's non-default rule at the pins: run 27's
+  routed top, routed again unchanged, read 1,231 spacing markers, and 0 with the rules taken off.
+  Commit `e81cee9` takes them off in the ECO, and in run 28 (a continuation of run 27's routed
+  database, runs/20_eco_route_rules.rst) the ECO routed incrementally to 0 violations in 10 min, both
+  levels passed sign-off and every project check, and the top's hold at FF rose from 4.9 to 5.9 ps
+  (flat from 4.6 to 5.9 ps), setup at SS going from 6.2 to 5.9 ps. `ECO_PHYSICAL` stays 0 until a
+  clean `make signoff` with it on, and its hold buffers are HB4xp67 cells, which the flow's other
+  stages bar (`*xp*`); whether the ECO should keep to that list is open.
 - The tiles' and the top's timing views are written with ideal edges at their pins and without derates
-  on their checks, so timing on them is optimistic. In run 26, over the 20 worst paths, the tiles' views
+  on their checks, so timing on them is optimistic. In run 27 (as in run 26), over the 20 worst paths, the tiles' views
   read 11.2 to 72.0 ps of setup at SS too much into the tiles, mostly from the pin slew and the derates,
   and 17.4 to 30.3 ps out of them; the top's views read 29.8 to 41.6 ps of setup at SS and 17.3 to 24.4 ps
   of hold at FF too much at its inputs, and 8.9 to 15.4 and 10.2 to 17.9 ps at its outputs, mostly from
@@ -84,11 +90,12 @@ Open points:
   assertions (`doc/verification.rst`). The tile's one survivor of release 1.0 (mutant 5, bit 1 of the
   inner squared radius stuck at 0 in one comparison) is caught by the configuration events that
   `7828928` adds to the bench, after the release.
-- The top's hold margin at FF is 4.9 ps in sign-off and 4.6 ps flat; the tile's is 5.5 ps.
+- The top's hold margin at FF is 4.9 ps in sign-off and 4.6 ps flat in release 1.0 (5.9 ps and 5.9 ps
+  with run 28's physical ECO); the tile's is 5.5 ps.
 - The channel check counts the library's hold buffers (`HB`) with the buffers that the plan admits in a
   channel, since `fb25c61`; run 24's three hold buffers in the south row channel, which failed it then,
   would pass it now. The final databases of runs 26 and 27 have no `HB` cell at all (their ECO made no
-  hold repair).
+  hold repair); run 28's 256 passed it.
 
 ## Release 1.0
 
@@ -106,6 +113,10 @@ then ran on its build:
 (it passed, and the slacks it read equal sign-off's in both modes at every corner of both levels). The
 51 text views (Liberty, LEF, netlists, SPEF, SDC) equal run 26's apart from their date lines; the GDS
 files were not compared. Open items of the release, with their figures, are the open points above.
+
+After the release, `7828928` adds configuration events to the bench (the tile's mutant 5 is caught),
+and `e81cee9` mends the physical ECO, which stays off by default (run 28); the other later commits
+change documents and records only.
 
 ## Hand-off
 
