@@ -84,9 +84,11 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT)/flow/hallstatt_iso/tile_clock_route.tcl
 # buffers, routed incrementally (ECO_PHYSICAL = 0 leaves both out), then threshold-voltage swaps for setup.
 export PRE_FILLCELL_TCL = $(PROJECT)/flow/hallstatt_iso/eco.tcl
 export ECO_SETUP_MARGIN ?= 5
-# The physical ECO is off: in run 26 its incremental detailed route stopped on DRT-1231 (a pin without an
-# access point) and the whole top was routed again in the ECO's session, which ended with 1,259 markers
-# after 64 iterations (record 18). Without it, the routed database takes only the threshold-voltage swaps.
+# The physical ECO is off, as release 1.0 was built: in run 26 its route failed (DRT-1231, then 1,259
+# markers, record 18), because a later router session holds the routed clock wires to the clock tree's
+# non-default rule. With the rules taken off, it routed incrementally to 0 violations in run 28 (record 20),
+# a continuation of a routed database; it stays off until a make signoff from a clean checkout with it on.
+# Without it, the routed database takes only the threshold-voltage swaps.
 export ECO_PHYSICAL ?= 0
 # The flow reads the strip's port registers about 10 ps nearer the mean than sign-off does (early arrivals
 # against sign-off's late ones, run 18), so the goal for port skew sits that far under sign-off's 44.6 ps.
