@@ -108,7 +108,8 @@ survive in both, and sign-off proved neither of them equivalent:
      - ``rtl/iso_sequencer.sv:108``
      - ``copy_timer[1]`` stuck at 0
 
-We found no test at the ports that catches either, so none was added for them:
+By the reasoning below, neither change shows at a port in any legal operation, so no test at the ports
+was written for them:
 
 - Mutant 10 opens the clock gate of the band-2 load register on the spine for every beat instead of
   the band-2 beats alone. A tile writes a column only while its own ``load_valid`` is high, and the
