@@ -96,12 +96,24 @@ $(HANDOFF_TOP)/hallstatt_iso.lef $(HANDOFF_TOP)/hallstatt_iso.v $(HANDOFF_TOP)/h
 		HANDOFF_LIBS="$(call handoff_libs,tt) $(HANDOFF_TILE)/iso_tile_tt.lib" \
 		PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -exit flow/scripts/write_handoff.tcl)
 
-# The tiles are read from their own models of the same corner.
-$(HANDOFF_TOP)/hallstatt_iso_%.lib: handoff-top-database $(HANDOFF_TILE)/iso_tile_%.lib flow/scripts/handoff_model.tcl \
-		flow/scripts/write_views.tcl constraints/hallstatt_iso.sdc
+# The tiles are read from their own models of the same corner. The top's range at its pins is what the
+# chip's neighbours give: the SDC's BUFx2 driving up to about 10 fF of chip wire reaches 80 ps at SS, and
+# the clock keeps the clock slew limit of 60 ps.
+TOP_VIEW_LIMITS = * 80
+$(HANDOFF_TOP)/hallstatt_iso_%.lib: handoff-top-database $(HANDOFF_TILE)/iso_tile_%.lib flow/scripts/write_views.tcl \
+		flow/scripts/view_tables.tcl flow/scripts/view_tables.py constraints/hallstatt_iso.sdc
+	mkdir -p $(@D)/work
 	$(call handoff_session,$(HANDOFF_TOP)/logs/model_$*.log,VIEW_DB=$(TOP_RESULTS)/$(FINAL_STAGE).odb \
 		VIEW_LIBS="$(call handoff_libs,$*) $(HANDOFF_TILE)/iso_tile_$*.lib" VIEW_SDC=constraints/hallstatt_iso.sdc \
-		VIEW_LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -exit flow/scripts/handoff_model.tcl)
+		VIEW_LIB=$(@D)/work/$(@F) $(VIEW_SETTINGS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(OPENROAD) -no_init -exit flow/scripts/write_views.tcl)
+	$(call handoff_session,$(HANDOFF_TOP)/logs/model_tables_$*.log,VIEW_DB=$(TOP_RESULTS)/$(FINAL_STAGE).odb \
+		VIEW_LIBS="$(call handoff_libs,$*) $(HANDOFF_TILE)/iso_tile_$*.lib" VIEW_LIB=$(@D)/work/$(@F) \
+		VIEW_TABLES=$(@D)/work/$(@F:.lib=.tsv) $(VIEW_SETTINGS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(OPENROAD) -no_init -exit flow/scripts/view_tables.tcl)
+	$(call handoff_session,$(HANDOFF_TOP)/logs/model_liberty_$*.log,$(VIEW_SETTINGS) python3 flow/scripts/view_tables.py \
+		--lib $(@D)/work/$(@F) --tables $(@D)/work/$(@F:.lib=.tsv) --limits "$(TOP_VIEW_LIMITS)")
+	mv $(@D)/work/$(@F) $@
 
 $(HANDOFF_TOP)/hallstatt_iso_%.sdc: handoff-top-database $(HANDOFF_TOP)/hallstatt_iso_ss.spef $(HANDOFF_SHIFT_LIBERTY) \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/iso_tile_$(corner).lib) flow/scripts/handoff_sdc.tcl \

@@ -21,8 +21,8 @@ TILE_CTS_STAMP := $(call stamp,$(TILE_STAMPS)/4_cts,$(TILE_CONFIG),cts,$(TILE_PL
 TILE_ROUTE_STAMP := $(call stamp,$(TILE_STAMPS)/5_route,$(TILE_CONFIG),route,$(TILE_CTS_STAMP))
 TILE_FINAL_STAMP := $(call stamp,$(TILE_STAMPS)/6_final,$(TILE_CONFIG),final,$(TILE_ROUTE_STAMP))
 TILE_VIEWS_STAMP := $(call stamp,$(TILE_STAMPS)/views,$(TILE_CONFIG),, \
-	$(TILE_STAMPS)/$(TILE_ABSTRACT_STAGE) flow/scripts/write_views.tcl flow/scripts/view_checks.tcl \
-	constraints/iso_tile.sdc,TILE_ABSTRACT_STAGE VIEW_PIN_SLEWS)
+	$(TILE_STAMPS)/$(TILE_ABSTRACT_STAGE) flow/scripts/write_views.tcl flow/scripts/view_tables.tcl \
+	flow/scripts/view_tables.py constraints/iso_tile.sdc,TILE_ABSTRACT_STAGE VIEW_SETTINGS TILE_VIEW_LIMITS)
 TILE_IMAGE_STAMP := $(call stamp,$(TILE_STAMPS)/place_image,$(TILE_CONFIG),, \
 	$(TILE_PLACE_STAMP) flow/scripts/save_image.tcl)
 TILE_ROUTE_IMAGE_STAMP := $(call stamp,$(TILE_STAMPS)/route_image,$(TILE_CONFIG),, \
@@ -80,26 +80,23 @@ $(TILE_VIEWS)/iso_tile_ss.lib: VIEW_LIBS = $(call corner_libs,WC)
 $(TILE_VIEWS)/iso_tile_tt.lib: VIEW_LIBS = $(call corner_libs,TC)
 $(TILE_VIEWS)/iso_tile_ff.lib: VIEW_LIBS = $(call corner_libs,BC)
 
-# VIEW_PIN_SLEWS = 1 times each check at the slew the top may bring to its pin, derates the checks and
-# gives the fast view the early clock-to-output (record 10). It is off: with such views the top's global
-# placement diverged (GPL-0305, overflow held at 0.88 for 2,600 iterations, with 12% of timing-driven
-# inflation against 5% on run 19's views). The clock slews are the range of the top's tree at the tiles'
-# clock pins in run 19, late then early (TT not measured, so the union of SS and FF). The load buses are
-# planned under 100 ps at the tile pins (doc/plan.rst, Load buses), so their checks are timed at 120 ps.
-VIEW_PIN_SLEWS ?= 0
-$(TILE_VIEWS)/iso_tile_ss.lib: VIEW_CLOCK_SLEWS = 55 15
-$(TILE_VIEWS)/iso_tile_tt.lib: VIEW_CLOCK_SLEWS = 55 5
-$(TILE_VIEWS)/iso_tile_ff.lib: VIEW_CLOCK_SLEWS = 50 5
-VIEW_BUS = VIEW_BUS_PINS="load_*" VIEW_BUS_SLEW=120
+# Each check is a table over the slews at the data pin and at the clock pin, at the libraries' breakpoints up
+# to the pin's limit, which the view carries as its max_transition: 160 ps on the load buses, which are
+# planned under 100 ps at the tile pins, the libraries' 320 ps on the other inputs, and on the clock 60 ps,
+# the clock slew limit. write_timing_model gives the pins and loads, at reference slews of 40 and 20 ps.
+VIEW_SETTINGS = VIEW_DATA_SLEWS="5 10 20 40 80 160 320" VIEW_CLOCK_SLEWS="5 10 20 40 60" VIEW_REFERENCE_SLEWS="40 20"
+TILE_VIEW_LIMITS = load_* 160 * 320
+view_tables = $(1) $(OPENROAD) -no_init -exit flow/scripts/view_tables.tcl 2>&1 | tee -a $(3) && \
+	$(1) python3 flow/scripts/view_tables.py --lib $(2) --tables $(2:.lib=.tsv) --limits "$(4)" 2>&1 | tee -a $(3)
+
 $(TILE_VIEWS)/iso_tile_%.lib: $(TILE_VIEWS_STAMP) | $(TILE_RESULTS)/$(TILE_ABSTRACT_STAGE).odb
-	mkdir -p $(@D)
-	VIEW_DB=$| VIEW_LIBS="$(VIEW_LIBS)" VIEW_SDC=constraints/iso_tile.sdc VIEW_LIB=$@ \
-		$(if $(filter 1,$(VIEW_PIN_SLEWS)),VIEW_CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" $(VIEW_BUS)) \
+	mkdir -p $(@D)/work
+	VIEW_DB=$| VIEW_LIBS="$(VIEW_LIBS)" VIEW_SDC=constraints/iso_tile.sdc VIEW_LIB=$(@D)/work/$(@F) $(VIEW_SETTINGS) \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD) -no_init -exit flow/scripts/write_views.tcl \
 		2>&1 | tee $(@:.lib=.log)
-	$(if $(filter 1,$(VIEW_PIN_SLEWS)),VIEW_DB=$| VIEW_LIBS="$(VIEW_LIBS)" VIEW_LIB=$@ VIEW_CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" \
-		$(VIEW_BUS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD) -no_init -exit flow/scripts/view_checks.tcl \
-		2>&1 | tee -a $(@:.lib=.log),true)
+	$(call view_tables,VIEW_DB=$| VIEW_LIBS="$(VIEW_LIBS)" VIEW_LIB=$(@D)/work/$(@F) VIEW_TABLES=$(@D)/work/$(@F:.lib=.tsv) \
+		$(VIEW_SETTINGS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7,$(@D)/work/$(@F),$(@:.lib=.log),$(TILE_VIEW_LIMITS))
+	mv $(@D)/work/$(@F) $@
 
 $(TILE_VIEWS)/iso_tile.lef: $(TILE_VIEWS_STAMP) | $(TILE_RESULTS)/$(TILE_ABSTRACT_STAGE).odb
 	mkdir -p $(@D)

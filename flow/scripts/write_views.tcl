@@ -32,16 +32,10 @@ if {[file exists $spef]} {
 set_clock_latency -source 0 [all_clocks]
 
 # SLEWS AT THE PINS
-# The model's checks are single numbers, so each is timed at the slew the level above may bring to its
-# pin: late paths at the libraries' 320 ps limit, or at VIEW_BUS_SLEW on the repeated load buses
-# (VIEW_BUS_PINS), early ones at an ideal edge, and the clock at the range of the level above's tree
-# (VIEW_CLOCK_SLEWS, late then early). Without it every edge is ideal.
-if {[info exists ::env(VIEW_CLOCK_SLEWS)]} {
-  set_input_transition -max 320 [all_inputs -no_clocks]
-  set_input_transition -max $::env(VIEW_BUS_SLEW) [get_ports $::env(VIEW_BUS_PINS)]
-  set_input_transition -min 0 [all_inputs -no_clocks]
-  lassign $::env(VIEW_CLOCK_SLEWS) late early
-  set_input_transition -max $late [get_ports clk_core]
-  set_input_transition -min $early [get_ports clk_core]
+# The reference slews, at which flow/scripts/view_tables.tcl times the block again before it writes the tables
+if {[info exists ::env(VIEW_REFERENCE_SLEWS)]} {
+  lassign $::env(VIEW_REFERENCE_SLEWS) data_slew clock_slew
+  set_input_transition $data_slew [all_inputs -no_clocks]
+  set_input_transition $clock_slew [get_ports clk_core]
 }
 write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] $::env(VIEW_LIB)
