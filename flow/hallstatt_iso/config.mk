@@ -41,6 +41,7 @@ export LAYER_PARASITICS_FILE = $(PROJECT)/flow/hallstatt_iso/layer_rc.tcl
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/hallstatt_iso/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
 # The load buses' repeaters (doc/plan.rst, Load buses) go in before the first repair.
 export PRE_RESIZE_TCL = $(PROJECT)/flow/hallstatt_iso/repeaters.tcl

@@ -37,8 +37,9 @@ proc register_behind {net} {
     }
     return [concat [list $inst] $chain]
 }
-# Timing-driven global placement has already split some load nets with buffers of its own, in the spine.
-# They are taken out, so that every bus bit is one net from its register to its four tiles.
+# Timing-driven global placement may have split some load nets with buffers of its own, in the spine.
+# They are taken out, so that every bus bit is one net from its register to its four tiles. pre_place.tcl
+# held the load nets from repair until here.
 set placed_buffers [dict create]
 foreach net [$block getNets] {
     set loads [lmap iterm [$net getITerms] {
@@ -47,6 +48,7 @@ foreach net [$block getNets] {
     if {1 ni $loads} {
         continue
     }
+    $net setDoNotTouch 0
     set inst [net_driver $net]
     while {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
         dict set placed_buffers [$inst getName] 1
