@@ -61,7 +61,21 @@ truncated_top_view() {
         head -n 3000 build/handoff/hallstatt_iso/hallstatt_iso_ss.lib >build/signoff_logs/truncated_view/hallstatt_iso_ss.lib &&
         ! scripts/top_model_vs_flat.sh --model-lib build/signoff_logs/truncated_view/hallstatt_iso_{lower}.lib \
             --runs SS:max --out build/signoff_logs/top_model_fault >build/signoff_logs/top_model_fault.log 2>&1 &&
-        grep 'SS model: FAIL read_liberty' build/signoff_logs/top_model_fault.log
+        grep 'SS max func model: FAIL read_liberty' build/signoff_logs/top_model_fault.log
+}
+
+# Views with every setup and hold check 20 ps low must fail their comparison with flat timing on optimism.
+optimistic_views() {
+    local name=$1 option=$2 pattern=$3 lower view
+    local folder=build/signoff_logs/optimistic_$name
+    rm -rf "$folder" && mkdir -p "$folder" || return 1
+    for lower in ss ff; do
+        view=${pattern//\{lower\}/$lower}
+        python3 tests/faults/lower_checks.py "$view" "$folder/$(basename "$view")" || return 1
+    done
+    ! scripts/$name.sh "$option" "$folder/$(basename "$pattern")" --runs "SS:max FF:min" --jobs "$cores" \
+        --out "$folder/out" >"$folder.log" 2>&1 &&
+        grep "^$name: FAIL .* read more slack on the views than flat" "$folder.log"
 }
 
 # A logic cell planted in a row channel must fail the floorplan check.
@@ -95,11 +109,14 @@ step top-signoff signoff_step build/signoff_logs/hallstatt_iso.log run signoff/h
 # FLAT CHECKS
 step flat-timing scripts/flat_timing.sh
 step clock-insertion scripts/clock_insertion.sh
-step model-vs-flat scripts/model_vs_flat.sh
+step model-vs-flat scripts/model_vs_flat.sh --jobs "$cores"
 step model-vs-flat-fault expect_failure scripts/model_vs_flat.sh --top-spef build/signoff_logs/no_such_{corner}.spef \
     --out build/signoff_logs/model_vs_flat_fault
-step top-model-vs-flat scripts/top_model_vs_flat.sh
+step model-vs-flat-optimistic optimistic_views model_vs_flat --tile-lib build/iso_tile/views/iso_tile_{lower}.lib
+step top-model-vs-flat scripts/top_model_vs_flat.sh --jobs "$cores"
 step top-model-vs-flat-fault truncated_top_view
+step top-model-vs-flat-optimistic optimistic_views top_model_vs_flat \
+    --model-lib build/handoff/hallstatt_iso/hallstatt_iso_{lower}.lib
 step tile-vt openroad -python -exit scripts/vt_mix.py $tile/6_final.odb
 step top-vt openroad -python -exit scripts/vt_mix.py $top/6_final.odb
 step handoff-views scripts/check_views.sh --jobs "$cores" --out build/check_views build/handoff

@@ -50,6 +50,15 @@ file mkdir $work
 if {$step ne "table"} {
     set side [setting SIDE]
     if {$side ni {max min}} { fail "side $side is neither max nor min" }
+    set mode [setting MODE]
+    if {$mode ni {func shift}} { fail "mode $mode is neither func nor shift" }
+}
+
+# A run is CORNER:SIDE[:MODE], and its sessions write to CORNER_SIDE_MODE.
+proc run_parts {run} {
+    lassign [split $run :] corner side mode
+    if {$mode eq ""} { set mode func }
+    return [list $corner $side $mode $::work/${corner}_${side}_${mode}]
 }
 
 # DESIGN
@@ -165,18 +174,101 @@ proc largest_shares {values} {
     return [join [lmap item [lrange $shares 0 2] { format {%s %+.1f} [lindex $item 0] [dict get $values [lindex $item 0]] }] {, }]
 }
 
-# The rows of causes.tsv grouped by corner, check and direction, one column a cause.
+# The rows of causes.tsv grouped by corner, check, mode and direction, one column a cause.
 proc share_lines {rows causes width names} {
-    set layout "%-6s %-5s %-6s %-4s %-${width}s %8s %8s %7s %s"
+    set layout "%-6s %-5s %-5s %-6s %-4s %-${width}s %8s %8s %7s %s"
     set lines {}
     set current ""
     foreach row $rows {
-        set group [lrange $row 0 2]
+        set group [lrange $row 0 3]
         if {$group ne $current} {
             set current $group
             lappend lines "" [format $layout {*}$group {*}$names [join [lmap name [concat $causes unexplained] { format %12s $name }] {}]]
         }
-        lappend lines [format $layout {*}[lrange $row 0 7] [join [lmap value [lrange $row 8 end-2] { format %12s $value }] {}]]
+        lappend lines [format $layout {*}[lrange $row 0 8] [join [lmap value [lrange $row 9 end-2] { format %12s $value }] {}]]
     }
     return $lines
+}
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    set count [llength $sorted]
+    if {$count % 2} { return [lindex $sorted [expr {$count / 2}]] }
+    return [expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
+}
+
+# CHECK
+# Every pin timed on both sides is held to the tolerance. A pin timed flat only has no check in the view,
+# which then reads unbounded slack there, so it fails as well. One timed on the view only is skipped and
+# counted, since there the view holds a check that flat timing does not make.
+proc compare_all {label rows} {
+    set tolerance [setting TOLERANCE]
+    set compared 0
+    set flat_only {}
+    set optimistic {}
+    set view_only {}
+    set untimed 0
+    set worst {}
+    foreach row $rows {
+        lassign $row direction name view flat
+        if {$view eq "none" && $flat eq "none"} {
+            incr untimed
+        } elseif {$view eq "none"} {
+            lappend flat_only [list {*}$label $direction $name none $flat none "timed flat only"]
+        } elseif {$flat eq "none"} {
+            lappend view_only $name
+        } else {
+            incr compared
+            set optimism [expr {$view - $flat}]
+            if {![llength $worst] || $optimism > [lindex $worst 0]} { set worst [list $optimism $name] }
+            if {$optimism > $tolerance} { lappend optimistic [list {*}$label $direction $name $view $flat [format %.3f $optimism] optimistic] }
+        }
+    }
+    if {!$compared} { fail "[join $label { }] compares no pin" }
+    set offenders [concat $flat_only [lsort -decreasing -real -index end-1 $optimistic]]
+
+    set lines {}
+    lappend lines [format {%s: %d compared; %d skipped, timed on the view only (a check that flat timing does not make); %d untimed on both sides; worst optimism %+.1f ps at %s; %d fail over %s ps} \
+        [join $label { }] $compared [llength $view_only] $untimed [lindex $worst 0] [lindex $worst 1] [llength $offenders] $tolerance]
+    if {[llength $view_only]} { lappend lines "    timed on the view only: [first_ten $view_only]" }
+    if {[llength $offenders]} {
+        lappend lines "    read more slack than flat: [first_ten [lmap row $offenders { offender_name $row }]]"
+    }
+    return [dict create lines $lines offenders $offenders]
+}
+
+proc first_ten {names} {
+    set more [expr {[llength $names] - 10}]
+    return "[join [lrange $names 0 9] {, }][expr {$more > 0 ? ", and $more more" : ""}]"
+}
+
+proc offender_name {row} {
+    set optimism [lindex $row end-1]
+    if {$optimism eq "none"} { return "[lindex $row 4] (flat only)" }
+    return [format {%s %+.1f} [lindex $row 4] $optimism]
+}
+
+# Flat slack less the view's over the paths of the tables, by direction: the view's pessimism where
+# positive.
+proc pessimism_line {direction differences} {
+    if {![llength $differences]} { return "    $direction: no path" }
+    set sorted [lsort -real $differences]
+    return [format {    %s, %d worst: flat less view %+.1f ps at most, %+.1f ps median, %+.1f ps at least (positive is pessimism)} \
+        $direction [llength $sorted] [lindex $sorted end] [median $sorted] [lindex $sorted 0]]
+}
+
+# The verdict over every run, and optimism.tsv with each pin that fails.
+proc verdict {checks} {
+    set offenders {}
+    set parts {}
+    foreach check $checks {
+        set found [dict get $check offenders]
+        if {![llength $found]} continue
+        set first [lindex $found 0]
+        lappend parts "[join [lrange $first 0 2] { }] [llength $found], first [offender_name $first]"
+        lappend offenders {*}$found
+    }
+    write_rows $::work/optimism.tsv {corner side mode direction pin view flat optimism reason} $offenders
+    if {![llength $offenders]} { return "MODEL-VERDICT PASS" }
+    return "MODEL-VERDICT [llength $offenders] pins read more slack on the views than flat by over [setting TOLERANCE] ps: [join $parts {; }] (every one in $::work/optimism.tsv)"
 }

@@ -221,6 +221,15 @@ proc read_report {text} {
     return $path
 }
 
+# A tile's chains meet at the top, so a path can leave a tile and enter it again with no pin outside it.
+# The port is therefore found by its own leaf pins, never by the tile's prefix.
+proc leaf_index {entries leaves from} {
+    for {set index $from} {$index < [llength $entries]} {incr index} {
+        if {[dict get [lindex $entries $index] pin] in $leaves} { return $index }
+    }
+    return -1
+}
+
 proc first_index {entries mode name {from 0}} {
     for {set index $from} {$index < [llength $entries]} {incr index} {
         set pin [dict get [lindex $entries $index] pin]
@@ -236,7 +245,7 @@ proc first_index {entries mode name {from 0}} {
 # inside the tile, and the check. For an output the same stages in the order the path takes them. The
 # flat chip has no vertex at a hierarchical pin, so there the port net is counted to the top, up to
 # the first cell inside the tile or from the last.
-proc stages {view direction tile port text} {
+proc stages {view direction tile port text {leaves {}}} {
     set path [read_report $text]
     set launch [dict get $path launch]
     set capture [dict get $path capture]
@@ -278,7 +287,7 @@ proc stages {view direction tile port text} {
             set pin_index [first_index $launch exact $tile/$port [expr {$start_index + 1}]]
             set clock_index [first_index $capture exact $tile/clk_core]
         } else {
-            set pin_index [first_index $launch prefix $tile/ [expr {$start_index + 1}]]
+            set pin_index [leaf_index $launch $leaves [expr {$start_index + 1}]]
             set clock_index [first_index $capture prefix $tile/]
         }
         set pin_time [at $launch $pin_index time]
@@ -318,11 +327,7 @@ proc stages {view direction tile port text} {
             set pin_index [first_index $launch exact $tile/$port [expr {$clock_index + 1}]]
         } else {
             set clock_index [first_index $launch prefix $tile/]
-            set pin_index [expr {$start_index + 1}]
-            while {$pin_index + 1 < [llength $launch] && [first_index $launch prefix $tile/ [expr {$pin_index + 1}]] == $pin_index + 1} {
-                incr pin_index
-            }
-            if {[first_index $launch prefix $tile/ $pin_index] != $pin_index} { fail "the flat path leaves $tile at its start" }
+            set pin_index [leaf_index $launch $leaves [expr {$start_index + 1}]]
         }
         set clock_time [at $launch $clock_index time]
         set pin_time [at $launch $pin_index time]
@@ -386,7 +391,7 @@ proc time_paths {view chosen} {
             set text [path_text -through $through]
         }
         puts $reports "# $rank $direction $tile/$port\n$text"
-        set row [stages $view $direction $tile $port $text]
+        set row [stages $view $direction $tile $port $text [expr {$view eq "flat" ? [lmap leaf $through { get_full_name $leaf }] : {}}]]
         dict set row rank $rank
         lappend rows [path_row $::path_fields $row]
     }
@@ -461,9 +466,9 @@ proc tile_alone {} {
         dict set steps $key path [tile_step $row path $::side]
     }
 
-    # sign-off's parasitics and the functional mode, then the slews at the pins, then the derates
+    # sign-off's parasitics and the run's mode, then the slews at the pins, then the derates
     read_parasitics [setting TILE_SPEF]
-    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis [expr {$::mode eq "shift"}] [get_ports scan_en]
     foreach {name slews clock} {parasitics 0 0 pin_slew 1 0 clock_slew 1 1} {
         foreach row $flat {
             condition $row $slews $clock
@@ -518,17 +523,35 @@ proc tabulate {} {
     set cause_rows {}
     set stage_rows {}
     set headline {}
-    foreach run [setting CORNERS] {
-        lassign [split $run :] corner side
-        set folder $::work/$corner
+    set checks {}
+    set summary_lines {}
+    foreach run [setting RUNS] {
+        lassign [run_parts $run] corner side mode folder
         set check [expr {$side eq "max" ? "setup" : "hold"}]
         set factor [expr {$side eq "max" ? 1.05 : 0.95}]
         set liberty {}
         foreach row [read_rows $folder/liberty_paths.tsv] { dict set liberty [dict get $row direction]/[dict get $row rank] $row }
         set steps {}
         foreach row [read_rows $folder/tile_steps.tsv] { dict set steps [dict get $row direction]/[dict get $row rank] $row }
+
+        # every pin of every tile against the tolerance
+        set flat_slacks {}
+        foreach row [read_rows $folder/flat_scan.tsv] { dict set flat_slacks [dict get $row tile]/[dict get $row port] [dict get $row slack] }
+        set pairs {}
+        foreach row [read_rows $folder/liberty_scan.tsv] {
+            set pin [dict get $row tile]/[dict get $row port]
+            if {![dict exists $flat_slacks $pin]} { fail "$corner $side $mode: $pin is not in the flat scan" }
+            lappend pairs [list [dict get $row direction] $pin [dict get $row slack] [dict get $flat_slacks $pin]]
+            dict unset flat_slacks $pin
+        }
+        if {[dict size $flat_slacks]} { fail "$corner $side $mode: [dict size $flat_slacks] pins of the flat scan are not in the Liberty scan" }
+        set found_check [compare_all [list $corner $side $mode] $pairs]
+        lappend checks $found_check
+        lappend summary_lines {*}[dict get $found_check lines]
+        set differences {input {} output {}}
+
         foreach direction {input output} {
-            set title "$corner $check, [expr {$direction eq "input" ? "into" : "out of"}] the tiles"
+            set title "$corner $check $mode, [expr {$direction eq "input" ? "into" : "out of"}] the tiles"
             lappend text $title [string repeat = [string length $title]] ""
             lappend text [format {%-4s %-24s %-7s %8s %7s %7s %6s %5s %6s %6s %7s %7s %7s %7s %5s  %s} \
                 rank pin view slack launch top slew load data clock check tile at_tile capture crpr "start -> end"]
@@ -536,7 +559,7 @@ proc tabulate {} {
             foreach row [read_rows $folder/flat_paths.tsv] {
                 if {[dict get $row direction] ne $direction} continue
                 set rank [dict get $row rank]
-                if {![dict exists $liberty $direction/$rank] || ![dict exists $steps $direction/$rank]} { fail "$corner $direction path $rank is missing a view" }
+                if {![dict exists $liberty $direction/$rank] || ![dict exists $steps $direction/$rank]} { fail "$corner $side $mode $direction path $rank is missing a view" }
                 incr found
                 set model [dict get $liberty $direction/$rank]
                 set step [dict get $steps $direction/$rank]
@@ -549,7 +572,7 @@ proc tabulate {} {
                         [ps [dict get $entry tile_clock]] [ps [dict get $entry check]] [ps [dict get $entry tile_part]] \
                         [ps [dict get $entry at_tile]] [ps [dict get $entry capture]] [ps [dict get $entry crpr]] \
                         [dict get $entry start] [dict get $entry end_pin]]
-                    lappend stage_rows [list $corner $check $direction $rank $pin $view {*}[lmap key {slack launch top slew load tile_data tile_clock check tile_part at_tile capture crpr start end_pin} { dict get $entry $key }]]
+                    lappend stage_rows [list $corner $check $mode $direction $rank $pin $view {*}[lmap key {slack launch top slew load tile_data tile_clock check tile_part at_tile capture crpr start end_pin} { dict get $entry $key }]]
                 }
 
                 # shares of the difference, in ps of flat slack less Liberty slack
@@ -580,25 +603,28 @@ proc tabulate {} {
                 set difference [expr {[dict get $row slack] - [dict get $model slack]}]
                 set sum 0.0
                 foreach name $causes { set sum [expr {$sum + [dict get $values $name]}] }
-                lappend cause_rows [list $corner $check $direction $rank $pin [ps [dict get $model slack]] [ps [dict get $row slack]] \
+                lappend cause_rows [list $corner $check $mode $direction $rank $pin [ps [dict get $model slack]] [ps [dict get $row slack]] \
                     [ps $difference] {*}[lmap name $causes { ps [dict get $values $name] }] [ps [expr {$difference - $sum}]] \
                     [ps [dict get $row slew]] [ps [dict get $row clock_slew]]]
-                lappend headline [list $difference $corner $check $direction $pin [dict get $model slack] [dict get $row slack] $values]
+                lappend headline [list $difference $corner $check $mode $direction $pin [dict get $model slack] [dict get $row slack] $values]
+                dict lappend differences $direction $difference
             }
-            if {!$found} { fail "$corner has no $direction path" }
+            if {!$found} { fail "$corner $side $mode has no $direction path" }
             lappend text ""
         }
+        lappend summary_lines [pessimism_line "into the tiles" [dict get $differences input]] \
+            [pessimism_line "out of the tiles" [dict get $differences output]]
     }
 
-    write_rows $::work/stages.tsv {corner check direction rank pin view slack launch top slew load tile_data tile_clock check_time tile_part at_tile capture crpr start end} $stage_rows
-    write_rows $::work/causes.tsv [list corner check direction rank pin liberty flat difference {*}$causes unexplained slew clock_slew] $cause_rows
+    write_rows $::work/stages.tsv {corner check mode direction rank pin view slack launch top slew load tile_data tile_clock check_time tile_part at_tile capture crpr start end} $stage_rows
+    write_rows $::work/causes.tsv [list corner check mode direction rank pin liberty flat difference {*}$causes unexplained slew clock_slew] $cause_rows
 
     set summary {}
-    lappend summary [format {%-6s %-5s %-6s %-24s %8s %8s %7s  %s} corner check dir pin liberty flat diff "largest shares"]
+    lappend summary [format {%-6s %-5s %-5s %-6s %-24s %8s %8s %7s  %s} corner check mode dir pin liberty flat diff "largest shares"]
     foreach entry [lsort -real -index 0 $headline] {
-        lassign $entry difference corner check direction pin liberty flat values
+        lassign $entry difference corner check mode direction pin liberty flat values
         if {abs($difference) <= [setting LIMIT]} continue
-        lappend summary [format {%-6s %-5s %-6s %-24s %8.1f %8.1f %7.1f  %s} $corner $check $direction $pin $liberty $flat $difference [largest_shares $values]]
+        lappend summary [format {%-6s %-5s %-5s %-6s %-24s %8.1f %8.1f %7.1f  %s} $corner $check $mode $direction $pin $liberty $flat $difference [largest_shares $values]]
     }
     set legend {
         "Times in ps. launch: launch clock latency, at the launching register (into a tile) or at the tile's clock"
@@ -611,7 +637,7 @@ proc tabulate {} {
         ""
         "Shares of each difference (flat slack less Liberty slack). model: the tile alone at the view's own"
         "conditions against the view as written. path: the flat path's own register instead of the worst, or the"
-        "early arrival instead of the view's late one. parasitics: sign-off's tile SPEF and functional mode."
+        "early arrival instead of the view's late one. parasitics: sign-off's tile SPEF and the run's mode."
         "pin_slew, clock_slew: the slews the top gives at the data and clock pins instead of ideal edges. derate:"
         "the 5% derates on the tile's own cells and nets. rest: the flat chip's tile against the tile alone."
         "driver: the cell driving an output port, on the top's net, against the view's arc. top, clock, crpr,"
@@ -626,8 +652,13 @@ proc tabulate {} {
     puts $file [join $shares \n]
     puts $file "\nPaths whose slacks differ by more than [setting LIMIT] ps"
     puts $file [join $summary \n]
+    puts $file "\nEvery tile pin, Liberty against flat"
+    puts $file [join $summary_lines \n]
     close $file
     puts [join $summary \n]
+    puts "\nEvery tile pin, Liberty against flat"
+    puts [join $summary_lines \n]
+    puts [verdict $checks]
 }
 
 # STEPS

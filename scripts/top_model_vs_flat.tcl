@@ -124,11 +124,19 @@ proc load_model {} {
     puts "MODEL-INFO model [setting CORNER] $pins ports, $moved port delays moved off the reference pin"
 }
 
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift the
+# reference register, which sits behind a gate, has no clock and every port delay on it would be dropped.
+# The flat chip then takes the delays moved onto its ports, as the model does.
 proc load_flat {} {
     read_libraries {}
     link $::top [list [setting TILE_NETLIST] [setting TOP_NETLIST]]
     find_tiles
-    source_sdc [setting SDC]
+    if {$::mode eq "shift"} {
+        translate_sdc $::work/flat.sdc
+        source_sdc $::work/flat.sdc
+    } else {
+        source_sdc [setting SDC]
+    }
     sta::set_analysis_type_cmd on_chip_variation
     read_parasitics [setting TOP_SPEF]
     foreach instance $::tiles { read_parasitics [setting TILE_SPEF] $instance }
@@ -444,7 +452,7 @@ proc block_alone {} {
         dict set steps $key path [lindex [margin $row $::side [edge_name [dict get $row flat_edge]] [own_end $row]] 0]
     }
 
-    # the functional mode, then the slews at the pins, then the derates
+    # the run's mode, then the slews at the pins, then the derates
     foreach line [sdc_commands {^set_case_analysis }] {
         if {[catch { uplevel #0 $line } message]} { fail "$line: $message" }
     }
@@ -488,14 +496,15 @@ proc tabulate {} {
     set headline {}
     set singles {}
     set counts {}
-    foreach run [setting CORNERS] {
-        lassign [split $run :] corner side
-        set folder $::work/$corner
+    set checks {}
+    set summary_lines {}
+    foreach run [setting RUNS] {
+        lassign [run_parts $run] corner side mode folder
         set check [expr {$side eq "max" ? "setup" : "hold"}]
         set late [expr {$side eq "max"}]
         set factor ""
         foreach row [read_rows $folder/derates.tsv] { if {[dict get $row side] eq $side} { set factor [dict get $row factor] } }
-        if {$factor eq ""} { fail "$corner has no derate for the $side side" }
+        if {$factor eq ""} { fail "$corner $side $mode has no derate for the side" }
         set model {}
         foreach row [read_rows $folder/model_paths.tsv] { dict set model [dict get $row direction]/[dict get $row port] $row }
         set steps {}
@@ -505,9 +514,21 @@ proc tabulate {} {
             foreach row [read_rows $folder/${view}_scan.tsv] { dict set scanned [dict get $row direction]/[dict get $row port] $view [dict get $row slack] }
         }
         foreach row [read_rows $folder/single.tsv] {
-            lappend singles [format {%-6s %-5s %-6s %-16s %9s %9s} $corner $check [dict get $row direction] [dict get $row port] \
+            lappend singles [format {%-6s %-5s %-5s %-6s %-16s %9s %9s} $corner $check $mode [dict get $row direction] [dict get $row port] \
                 [ps [dict get $row model]] [ps [dict get $row flat]]]
         }
+
+        # every port against the tolerance
+        set pairs {}
+        dict for {key entry} $scanned {
+            lassign [split $key /] direction port
+            foreach view {model flat} { if {![dict exists $entry $view]} { dict set entry $view none } }
+            lappend pairs [list $direction $port [dict get $entry model] [dict get $entry flat]]
+        }
+        set found_check [compare_all [list $corner $side $mode] [lsort -dictionary -index 1 $pairs]]
+        lappend checks $found_check
+        lappend summary_lines {*}[dict get $found_check lines]
+        set pessimism {input {} output {}}
 
         foreach direction {input output} {
             # every port timed in both views, from the scans
@@ -517,13 +538,13 @@ proc tabulate {} {
                 if {[dict get $entry model] eq "none" || [dict get $entry flat] eq "none"} continue
                 lappend differences [expr {[dict get $entry flat] - [dict get $entry model]}]
             }
-            if {![llength $differences]} { fail "$corner has no $direction port timed in both views" }
+            if {![llength $differences]} { fail "$corner $side $mode has no $direction port timed in both views" }
             set over [llength [lsearch -all -inline -not -exact [lmap value $differences { expr {abs($value) > $limit} }] 0]]
             set differences [lsort -real $differences]
-            lappend counts [format {%-6s %-5s %-6s %4d ports in both views, %4d differ by more than %s ps, from %+.1f to %+.1f ps} \
-                $corner $check $direction [llength $differences] $over $limit [lindex $differences 0] [lindex $differences end]]
+            lappend counts [format {%-6s %-5s %-5s %-6s %4d ports in both views, %4d differ by more than %s ps, from %+.1f to %+.1f ps} \
+                $corner $check $mode $direction [llength $differences] $over $limit [lindex $differences 0] [lindex $differences end]]
 
-            set title "$corner $check, [expr {$direction eq "input" ? "inputs" : "outputs"}]"
+            set title "$corner $check $mode, [expr {$direction eq "input" ? "inputs" : "outputs"}]"
             lappend text $title [string repeat = [string length $title]] ""
             lappend text [format {%-4s %-16s %-6s %8s %8s %7s %6s %6s %7s %7s %8s %8s %6s %6s  %s} \
                 rank port view slack ref driver slew clk_pin clk_slew clk_reg block check crpr load "start -> end"]
@@ -531,7 +552,7 @@ proc tabulate {} {
             foreach row [read_rows $folder/flat_paths.tsv] {
                 if {[dict get $row direction] ne $direction} continue
                 set key $direction/[dict get $row port]
-                if {![dict exists $model $key] || ![dict exists $steps $key]} { fail "$corner $key is missing a view" }
+                if {![dict exists $model $key] || ![dict exists $steps $key]} { fail "$corner $side $mode $key is missing a view" }
                 incr found
                 set written [dict get $model $key]
                 set step [dict get $steps $key]
@@ -573,25 +594,28 @@ proc tabulate {} {
                 set difference [expr {[dict get $row slack] - [dict get $written slack]}]
                 set sum 0.0
                 foreach name $causes { set sum [expr {$sum + [dict get $values $name]}] }
-                lappend cause_rows [list $corner $check $direction [dict get $row rank] $port [ps [dict get $written slack]] \
+                lappend cause_rows [list $corner $check $mode $direction [dict get $row rank] $port [ps [dict get $written slack]] \
                     [ps [dict get $row slack]] [ps $difference] {*}[lmap name $causes { ps [dict get $values $name] }] \
                     [ps [expr {$difference - $sum}]] [ps [dict get $row slew]] [ps [dict get $row clock_slew]]]
-                lappend headline [list $difference $corner $check $direction $port [dict get $written slack] [dict get $row slack] $values]
+                lappend headline [list $difference $corner $check $mode $direction $port [dict get $written slack] [dict get $row slack] $values]
+                dict lappend pessimism $direction $difference
             }
-            if {!$found} { fail "$corner has no $direction port" }
+            if {!$found} { fail "$corner $side $mode has no $direction port" }
             lappend text ""
         }
+        lappend summary_lines [pessimism_line "into the block" [dict get $pessimism input]] \
+            [pessimism_line "out of the block" [dict get $pessimism output]]
     }
 
-    write_rows $::work/causes.tsv [list corner check direction rank port model_slack flat_slack difference {*}$causes unexplained port_slew clk_pin_slew] $cause_rows
+    write_rows $::work/causes.tsv [list corner check mode direction rank port model_slack flat_slack difference {*}$causes unexplained port_slew clk_pin_slew] $cause_rows
 
     set summary {}
-    lappend summary [format {%-6s %-5s %-6s %-16s %8s %8s %7s  %s} corner check dir port model flat diff "largest shares"]
+    lappend summary [format {%-6s %-5s %-5s %-6s %-16s %8s %8s %7s  %s} corner check mode dir port model flat diff "largest shares"]
     foreach entry [lsort -real -decreasing -index 0 [lmap entry $headline { lreplace $entry 0 0 [expr {abs([lindex $entry 0])}] [lindex $entry 0] }]] {
         set entry [lrange $entry 1 end]
-        lassign $entry difference corner check direction port model_slack flat_slack values
+        lassign $entry difference corner check mode direction port model_slack flat_slack values
         if {abs($difference) <= $limit} continue
-        lappend summary [format {%-6s %-5s %-6s %-16s %8.1f %8.1f %7.1f  %s} $corner $check $direction $port $model_slack $flat_slack $difference [largest_shares $values]]
+        lappend summary [format {%-6s %-5s %-5s %-6s %-16s %8.1f %8.1f %7.1f  %s} $corner $check $mode $direction $port $model_slack $flat_slack $difference [largest_shares $values]]
     }
     set legend {
         "Times in ps, at the block's ports. The model is the view's cell alone in a wrapper, the flat chip the"
@@ -607,7 +631,7 @@ proc tabulate {} {
         "Shares of each difference (flat slack less the model's). reference, driver, clock: the same stages of"
         "the two paths. written: the block alone at the view's own conditions against the view as written. path:"
         "the flat path's own edge and register, or the early arrival instead of the view's late one. mode: the"
-        "functional mode. pin_slew, clock_slew: the flat chip's edges at the data and clock pins instead of"
+        "run's mode. pin_slew, clock_slew: the flat chip's edges at the data and clock pins instead of"
         "ideal edges. derate: the SDC's derates on the block's own cells and nets (out of the block, against"
         "the derated arc). rest: the flat chip against the block alone. crpr: clock reconvergence pessimism"
         "and uncertainty. unexplained: what the shares leave of the difference."
@@ -627,10 +651,15 @@ proc tabulate {} {
     }
     puts $file "\nPorts whose slacks differ by more than $limit ps"
     puts $file [join $summary \n]
+    puts $file "\nEvery port, model against flat"
+    puts $file [join $summary_lines \n]
     close $file
     puts [join $counts \n]
     puts "\nPorts whose slacks differ by more than $limit ps"
     puts [join $summary \n]
+    puts "\nEvery port, model against flat"
+    puts [join $summary_lines \n]
+    puts [verdict $checks]
 }
 
 # STEPS
