@@ -21,9 +21,11 @@ handoff-tile: $(call handoff_views,$(HANDOFF_TILE),iso_tile)
 handoff-top: $(call handoff_views,$(HANDOFF_TOP),hallstatt_iso)
 
 # Every view depends on these, so each make handoff writes the views again.
+# The three corners' views are written side by side, each in a session of its own.
 handoff-tile-database:
 ifeq ($(HANDOFF_REBUILD),1)
-	$(MAKE) tile-final tile-abstract TILE_ABSTRACT_STAGE=$(FINAL_STAGE)
+	$(MAKE) tile-final TILE_ABSTRACT_STAGE=$(FINAL_STAGE)
+	$(MAKE) -j3 tile-abstract TILE_ABSTRACT_STAGE=$(FINAL_STAGE)
 endif
 
 handoff-top-database: handoff-tile-database

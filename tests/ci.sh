@@ -72,7 +72,7 @@ step tile-floorplan-fault expect_failure openroad -python -exit scripts/check_fl
 
 # EARLY SIGN-OFF
 step tile-early signoff_step build/ci/tile_early.log run signoff/iso_tile.toml --early "$tile_placed" -j "$cores"
-step tile-views make tile-abstract TILE_ABSTRACT_STAGE=3_place NUM_CORES="$cores"
+step tile-views make -j3 tile-abstract TILE_ABSTRACT_STAGE=3_place NUM_CORES="$cores"
 step top-synth make top-synth TILE_ABSTRACT_STAGE=3_place NUM_CORES="$cores"
 step top-early signoff_step build/ci/top_early.log run signoff/hallstatt_iso.toml --early "$top_netlist" -j "$cores"
 
