@@ -82,10 +82,16 @@ stop_if_missing() {
 # stays in the script's process group (timeout --foreground), so that stopping the script stops it too.
 session_timeout=${MODEL_SESSION_TIMEOUT:-3600}
 
-# A token pipe holds one token a job, and every session takes one while it runs.
+# A token pipe holds one token a job, and every session takes one while it runs. A flat session holds
+# up to about 4 GB, so the tokens are also capped at the free memory over 4.5 GB.
 start_sessions() {
     mkdir -p "$out"
-    local tokens slot
+    local tokens slot fit
+    fit=$(awk '/^MemAvailable:/ { print int($2 / 4718592) }' /proc/meminfo)
+    if [ -n "$fit" ] && [ "$fit" -lt "$jobs" ]; then
+        jobs=$((fit > 0 ? fit : 1))
+        echo "$name: $jobs sessions at once, as many as the free memory holds"
+    fi
     tokens=$(mktemp -u)
     mkfifo "$tokens"
     exec 3<>"$tokens"
