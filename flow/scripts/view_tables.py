@@ -118,6 +118,14 @@ def set_limit(pin, limit):
     pin.children.insert(at + 1, f"{indent}max_transition : {formatted([limit])};")
 
 
+def set_capacitance_range(pin, tables):
+    low = lookup(tables, ("capacitance", pin.name, "rise", "min", "plain"), 0, 0)
+    high = lookup(tables, ("capacitance", pin.name, "rise", "max", "plain"), 0, 0)
+    at = next(index for index, child in enumerate(pin.children) if isinstance(child, str) and re.match(r"\s*capacitance :", child))
+    indent = pin.children[at][: len(pin.children[at]) - len(pin.children[at].lstrip())]
+    pin.children[at + 1:at + 1] = [f"{indent}{edge}_capacitance_range ({low:.4f}, {high:.4f});" for edge in ("rise", "fall")]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lib", required=True)
@@ -199,6 +207,7 @@ def main():
         timings = pin.groups("timing")
         if pin.name == arguments.clock:
             set_limit(pin, clock_slews[-1])
+            set_capacitance_range(pin, tables)
             for timing in timings:
                 kind = timing.attribute("timing_type")
                 if kind not in ("min_clock_tree_path", "max_clock_tree_path"):
@@ -214,6 +223,7 @@ def main():
             limit = limit_of(pin.name)
             template, index = check_template(limit)
             set_limit(pin, limit)
+            set_capacitance_range(pin, tables)
             for timing in timings:
                 kind = timing.attribute("timing_type")
                 if kind not in ("setup_rising", "hold_rising"):
@@ -235,6 +245,10 @@ def main():
                         replaced.append(child)
                 timing.children = replaced
         elif direction == "output":
+            # The arcs drive the block's own wire to the pin as well as the load, so the pin adds no
+            # capacitance of its own to the net outside.
+            pin.children = [re.sub(r"capacitance : [-0-9.]+;", "capacitance : 0;", child) if isinstance(child, str) else child
+                            for child in pin.children]
             for timing in list(timings):
                 kind = timing.attribute("timing_type")
                 if kind != "rising_edge":

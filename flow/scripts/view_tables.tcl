@@ -159,6 +159,17 @@ proc arrivals {} {
   return $found
 }
 
+# PIN CAPACITANCE
+# The view lumps the block's wire behind an input at its pin, where the chip's own wire and driver see it
+# unshielded. Early paths see the pin with the loads' gates alone, late paths with the wire as well.
+set scene [sta::cmd_scene]
+foreach port [concat $data [list $clock]] {
+  set net [get_nets [get_full_name $port]]
+  if {$net eq ""} { error "no net at [get_full_name $port]" }
+  row capacitance [get_full_name $port] rise min plain 0 0 [expr {[$net pin_capacitance $scene min] * 1e15}]
+  row capacitance [get_full_name $port] rise max plain 0 0 [expr {[$net capacitance $scene max] * 1e15}]
+}
+
 # REFERENCE
 # At write_views.tcl's slews and without derates, the margins must be the written ones. The arcs are not
 # compared: write_timing_model leaves out the wire inside the block between an output's driver and its pin,
