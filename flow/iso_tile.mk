@@ -22,7 +22,7 @@ TILE_ROUTE_STAMP := $(call stamp,$(TILE_STAMPS)/5_route,$(TILE_CONFIG),route,$(T
 TILE_FINAL_STAMP := $(call stamp,$(TILE_STAMPS)/6_final,$(TILE_CONFIG),final,$(TILE_ROUTE_STAMP))
 TILE_VIEWS_STAMP := $(call stamp,$(TILE_STAMPS)/views,$(TILE_CONFIG),, \
 	$(TILE_STAMPS)/$(TILE_ABSTRACT_STAGE) flow/scripts/write_views.tcl flow/scripts/view_tables.tcl \
-	flow/scripts/view_tables.py constraints/iso_tile.sdc,TILE_ABSTRACT_STAGE VIEW_SETTINGS TILE_VIEW_LIMITS)
+	flow/scripts/view_tables.py constraints/iso_tile.sdc,TILE_ABSTRACT_STAGE VIEW_SETTINGS TILE_VIEW_LIMITS TILE_OUTPUT_LIMIT)
 TILE_IMAGE_STAMP := $(call stamp,$(TILE_STAMPS)/place_image,$(TILE_CONFIG),, \
 	$(TILE_PLACE_STAMP) flow/scripts/save_image.tcl)
 TILE_ROUTE_IMAGE_STAMP := $(call stamp,$(TILE_STAMPS)/route_image,$(TILE_CONFIG),, \
@@ -84,10 +84,15 @@ $(TILE_VIEWS)/iso_tile_ff.lib: VIEW_LIBS = $(call corner_libs,BC)
 # to the pin's limit, which the view carries as its max_transition: 160 ps on the load buses, which are
 # planned under 100 ps at the tile pins, the libraries' 320 ps on the other inputs, and on the clock 60 ps,
 # the clock slew limit. write_timing_model gives the pins and loads, at reference slews of 40 and 20 ps.
+# An output's arcs hold the load at the pin behind the tile's own wire, while the top's delay calculator
+# takes them at the effective capacitance of its net. On run 27's top the outputs read up to 13.8 ps of
+# setup too much at FF on nets of up to 40.8 fF and at most 0.6 ps on nets up to 15 fF, so the outputs
+# carry 15 fF as their max_capacitance.
 VIEW_SETTINGS = VIEW_DATA_SLEWS="5 10 20 40 80 160 320" VIEW_CLOCK_SLEWS="5 10 20 40 60" VIEW_REFERENCE_SLEWS="40 20"
 TILE_VIEW_LIMITS = load_* 160 * 320
+TILE_OUTPUT_LIMIT = 15
 view_tables = $(1) $(OPENROAD) -no_init -exit flow/scripts/view_tables.tcl 2>&1 | tee -a $(3) && \
-	$(1) python3 flow/scripts/view_tables.py --lib $(2) --tables $(2:.lib=.tsv) --limits "$(4)" 2>&1 | tee -a $(3)
+	$(1) python3 flow/scripts/view_tables.py --lib $(2) --tables $(2:.lib=.tsv) --limits "$(4)" $(5) 2>&1 | tee -a $(3)
 
 $(TILE_VIEWS)/iso_tile_%.lib: $(TILE_VIEWS_STAMP) | $(TILE_RESULTS)/$(TILE_ABSTRACT_STAGE).odb
 	mkdir -p $(@D)/work
@@ -95,7 +100,8 @@ $(TILE_VIEWS)/iso_tile_%.lib: $(TILE_VIEWS_STAMP) | $(TILE_RESULTS)/$(TILE_ABSTR
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD) -no_init -exit flow/scripts/write_views.tcl \
 		2>&1 | tee $(@:.lib=.log)
 	$(call view_tables,VIEW_DB=$| VIEW_LIBS="$(VIEW_LIBS)" VIEW_LIB=$(@D)/work/$(@F) VIEW_TABLES=$(@D)/work/$(@F:.lib=.tsv) \
-		$(VIEW_SETTINGS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7,$(@D)/work/$(@F),$(@:.lib=.log),$(TILE_VIEW_LIMITS))
+		$(VIEW_SETTINGS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7,$(@D)/work/$(@F),$(@:.lib=.log),$(TILE_VIEW_LIMITS), \
+		--output-limit $(TILE_OUTPUT_LIMIT))
 	mv $(@D)/work/$(@F) $@
 
 $(TILE_VIEWS)/iso_tile.lef: $(TILE_VIEWS_STAMP) | $(TILE_RESULTS)/$(TILE_ABSTRACT_STAGE).odb

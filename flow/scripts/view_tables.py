@@ -134,6 +134,7 @@ def main():
     parser.add_argument("--clock-slews", default=os.environ.get("VIEW_CLOCK_SLEWS"), help="the clock pin's slew index, ps")
     parser.add_argument("--limits", required=True, help="pattern and max_transition pairs, first match counts")
     parser.add_argument("--clock", default="clk_core")
+    parser.add_argument("--output-limit", type=float, help="max_capacitance of every output pin, fF")
     arguments = parser.parse_args()
     if not arguments.data_slews or not arguments.clock_slews:
         sys.exit("view_tables: no slew index (VIEW_DATA_SLEWS, VIEW_CLOCK_SLEWS)")
@@ -249,6 +250,10 @@ def main():
             # capacitance of its own to the net outside.
             pin.children = [re.sub(r"capacitance : [-0-9.]+;", "capacitance : 0;", child) if isinstance(child, str) else child
                             for child in pin.children]
+            if arguments.output_limit:
+                at = next(index for index, child in enumerate(pin.children) if isinstance(child, str) and "capacitance :" in child)
+                indent = pin.children[at][: len(pin.children[at]) - len(pin.children[at].lstrip())]
+                pin.children.insert(at + 1, f"{indent}max_capacitance : {formatted([arguments.output_limit])};")
             for timing in list(timings):
                 kind = timing.attribute("timing_type")
                 if kind != "rising_edge":
