@@ -199,18 +199,18 @@ The views need these notes:
   instances of ``iso_tile``. A flat analysis reads ``iso_tile.v`` and
   ``iso_tile_CORNER.spef`` once for each of ``u_tile_0`` to ``u_tile_11``.
 - The timing models are written from the flow's constraints, with ``scan_en``
-  free and at the functional period, and without driving cell or derate, so the
-  level above applies its own. The tile's models are the ones that the top's
-  sign-off reads in both modes. ``VDD`` and ``VSS`` appear in the models as
-  plain pins without a capacitance, and the models have no ``pg_pin`` groups.
+  free and at the functional period. Their checks carry the block's own
+  derates and their arcs none, so the level above applies its own derates to
+  the arcs only ("Timing views" below). The tile's models are the ones that the
+  top's flow and sign-off read in both modes. ``VDD`` and ``VSS`` appear in the
+  models as plain pins without a capacitance, and the models have no
+  ``pg_pin`` groups.
 - OpenSTA's model writer leaves a hardened block's own clock latency out of the
-  clock tree paths that it writes on the clock pin, so the top's models counted
-  each tile's clock pin as a register. The hand-off replaces both figures of
-  every model with the timer's latency, the tiles' internal latency included.
-  At SS the top's model gives 465.1 to 565.8 ps (the writer gave 288.5 ps for
-  the maximum), at TT 342.4 to 416.3 ps and at FF 268.2 to 340.5 ps (run 19).
-  These count from an ideal edge at the pin. The flat figures below include the
-  BUFx2 that the block's SDC puts on ``clk_core``.
+  clock tree paths that it writes on the clock pin. Every model's clock tree
+  paths are therefore written again from the timer's latency, the tiles'
+  internal latency included, early at a 5 ps edge and late at a 60 ps edge.
+  They count from the pin. The flat figures below include the BUFx2 that the
+  block's SDC puts on ``clk_core``.
 - Each SDC file is the block's sign-off constraints for its mode with every
   budget and reference resolved: the clock, uncertainty, derates, driving
   cells, loads, case analysis on ``scan_en`` and every port delay, the latter
@@ -403,140 +403,203 @@ The tile's budgets are the project's own and are met inside the top. They are
 Timing views
 ------------
 
-The Liberty views of both levels are written by OpenSTA's ``write_timing_model`` from the finished
-database, one corner a session. An input's setup and hold checks are single numbers, an output's
-clock-to-output arc is a table over its load, and the clock pin carries the block's insertion. A check
-holds only for the edge it was timed with, so a level that times a block by its views must keep the
-edges at the block's pins within the slews the views were written at.
+Each level's Liberty views start from OpenSTA's ``write_timing_model`` on the finished database, one
+corner a session, which gives the pins, their capacitance and the loads of the output tables.
+``flow/scripts/view_tables.tcl`` then times the block again in a session of the same corner, and
+``flow/scripts/view_tables.py`` writes the view's timing from it:
 
-Run 19's tile views were written with ideal edges at every pin, while the top gave the tiles' inputs
-up to 1.19 ns at SS (1,537 of 2,292 pins over 320 ps) and their clock pins 15 to 53 ps. On the same
-paths the top's sign-off on the views read up to 183 ps more setup slack into the tiles than flat
-timing, and up to 11 ps more hold slack at FF (run record "The tile's timing views against flat
-timing"). The rule below is in the flow as a switch (``VIEW_PIN_SLEWS``), and each data input would
-then carry its slew as a ``max_transition``, which the top's repair and sign-off's electrical check hold.
-The switch is off in the closing run: on such views the top's global placement diverged. The tile's
-views are therefore written with ideal edges, as in run 19, and the flat timing is the measure of the
-paths into the tiles.
+- Every setup and hold check of an input is a table over the slew at the data pin
+  (``constrained_pin_transition``) and at the clock pin (``related_pin_transition``). The data axis
+  holds the libraries' breakpoints 5, 10, 20, 40, 80, 160 and 320 ps up to the pin's limit, the clock
+  axis 5, 10, 20, 40 and 60 ps. A check is the data arrival less the clock latency plus the register's
+  setup time (hold the other way round) at the worst register of the input, with the block's own 5%
+  derates. At ``write_timing_model``'s own slews the same timing without derates gives its numbers back
+  exactly (0.000 ps at both levels).
+- Every clock-to-output arc is written twice, a late arc for setup and an early arc for hold, each a
+  table over the clock pin's slew and the load at the pin, without derates. The arcs include the
+  block's wire from the output's driver to its pin, which ``write_timing_model`` leaves out (up to 13 ps
+  at 1.44 fF on the tile), so the output pins carry no capacitance of their own. The two arcs carry the
+  conditions ``clk_core`` and ``!clk_core``, so that OpenSTA keeps both and takes the later one for
+  max paths and the earlier one for min paths. Without a condition it merges two arcs between the same
+  pins. The clock is never constant, so both conditions stay open in every mode.
+- An input pin carries a capacitance range (``rise_capacitance_range``, ``fall_capacitance_range``):
+  the gates of its loads alone for early paths, and the gates with the block's wire behind the pin for
+  late paths. A view can only lump that wire at the pin, where the chip's wire and driver see it
+  unshielded, so each side takes the bound that is pessimistic for it.
+- Each data input carries the top of its range as ``max_transition``, and the clock pin 60 ps. Below
+  5 ps the tables extrapolate down to an ideal edge.
+- The clock pin carries the block's insertion from its pin, the tiles' own latency included in the
+  top's view: early at a 5 ps edge, late at a 60 ps edge (``min_clock_tree_path`` and
+  ``max_clock_tree_path``).
+- The top's combinational arcs from ``scan_en`` to ``scan_out[7:0]`` are ``write_timing_model``'s (late
+  only, at a 40 ps edge). ``scan_en`` is constant in both sign-off modes, so they are not timed there.
 
-.. list-table::
+.. list-table:: Edge ranges of the views
    :header-rows: 1
-   :widths: 20 45 35
+   :widths: 16 26 14 44
 
-   * - pin
-     - slew the view is written at
-     - what the level above must give
-   * - ``load_*`` (the repeated load buses)
-     - 120 ps for late paths, an ideal edge for early ones
-     - at most 120 ps
-   * - other data inputs
-     - 320 ps for late paths, an ideal edge for early ones
-     - at most 320 ps, the libraries' limit
-   * - clock
-     - the range of the top's tree at the tile's clock pin, 15 to 55 ps at SS, 5 to 55 ps at TT and 5 to
-       50 ps at FF
-     - a slew within that range
+   * - level
+     - pins
+     - range
+     - where it comes from
+   * - ``iso_tile``
+     - ``load_*`` (the repeated load buses)
+     - 0 to 160 ps
+     - the buses are planned under 100 ps at the tile pins, and the top's repair holds them under the
+       limit
+   * - ``iso_tile``
+     - other data inputs
+     - 0 to 320 ps
+     - the libraries' limit
+   * - ``iso_tile``
+     - ``clk_core``
+     - 0 to 60 ps
+     - the clock slew limit
+   * - ``hallstatt_iso``
+     - data inputs
+     - 0 to 80 ps
+     - what the chip's neighbours give: the SDC's BUFx2 driving up to about 10 fF of chip wire reaches
+       80 ps at SS
+   * - ``hallstatt_iso``
+     - ``clk_core``
+     - 0 to 60 ps
+     - the clock slew limit
 
-Two further points follow from how ``write_timing_model`` works:
+The level above applies its 5% cell and net derates (``set_timing_derate -cell_delay`` and
+``-net_delay``, as the block's own SDC does) to a view's arcs, which are written without derates, and
+no check derate (``-cell_check``) to its checks, which carry the block's own. A chip SDC that sets
+``-cell_check`` derates on these cells counts the block's derates twice.
 
-- It times the block without derates, and the 5% derates of the level above reach a view's arcs but
-  not its checks. The checks are therefore written again with 5% on the block's own cells and nets.
-- It writes only the late clock-to-output, which the level above also reads for hold. The fast view
-  carries the early one instead.
+The top's flow and sign-off time the tiles on the same views that the hand-off delivers
+(``build/iso_tile/views``, copied into ``build/handoff/iso_tile``).
 
-The views of ``hallstatt_iso`` in the hand-off are still written with ideal edges at its pins, so the
-chip's timing of the block on them is optimistic at every input that sees a slow edge, by up to the
-delay of the block's input buffer at that slew. ``scripts/model_vs_flat.sh`` times the tiles' worst
-paths on the views and flat, and gives each path's gap with its causes.
+The views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block's views against flat timing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+``scripts/model_vs_flat.sh`` times the top on the tiles' views and the flat chip (the top's netlist with
+the tiles' netlists and every SPEF), and compares the worst slack through every signal pin of every
+tile. ``scripts/top_model_vs_flat.sh`` times the top's own views as the chip will time them, one instance
+in a wrapper under the hand-off SDC, against the flat chip at every port. Both run setup and hold at SS,
+TT and FF in ``func`` and ``shift``, and fail wherever a view reads more slack than flat timing by more
+than 1.0 ps. The tolerance is the comparison's own numerical noise, measured on run 27 (the written checks
+come back to 0.001 ps, the tile alone and the same tile inside the flat chip differ by up to 0.47 ps, the
+slew tables interpolate within 0.05 ps), rounded up. Over the 20 worst pins each way the scripts also
+give the views' pessimism and its causes. ``make signoff`` runs both, and each also runs on views whose
+checks are lowered by 20 ps, which must fail.
 
-``scripts/top_model_vs_flat.sh`` compares the views of ``hallstatt_iso`` with flat timing at the
-block's ports, as ``scripts/model_vs_flat.sh`` does at the tiles' pins. The view is timed as the chip
-will time it, as one instance of the ``hallstatt_iso`` cell in a wrapper under the hand-off SDC of
-``func`` at the corner. That SDC refers every port delay to a register inside the block, so the script
-moves each delay onto the wrapper's port by the register's arrival that the SDC's header gives. The same
-ports are timed flat on the top's netlist with the tiles' netlists and the SPEF of the top and of every
-tile, under the same SDC. For the 20 worst ports of each group, by the worse slack of the two, the
-difference is split into its causes: the top alone, with the tiles' views, is timed as
-``write_timing_model`` times it, which gives every written check back, and the flat chip's conditions
-are added one at a time. A run of both corners takes about 10 minutes on one thread.
+On release 1.1 (run 32), the comparison at every pin and port timed on both sides reads as follows.
+Optimism is the view's slack less the flat slack, at its worst over every compared pin; pessimism is the
+flat slack less the view's over the 20 worst pins each way (most, median, least).
 
-On run 19's hand-off views (commit ``bfa1ae7``) the view is optimistic at every port timed in both, in
-both checks. Differences are the flat slack less the view's.
-
-.. list-table:: The views of ``hallstatt_iso`` against flat timing, run 19 (ps)
+.. list-table:: The tiles' views against flat timing, run 32 (ps)
    :header-rows: 1
-   :widths: 18 8 16 16 14 14
+   :widths: 14 10 22 27 27
 
-   * - ports
-     - timed
-     - worst slack on the view
-     - worst slack flat
-     - difference, 20 worst ports
-     - difference, every port
-   * - inputs, setup at SS
-     - 270
-     - +39.3 (``res1_ready``)
-     - +9.5 (``tower_valid``)
-     - -46.6 to -25.8
-     - -46.6 to -25.8
-   * - outputs, setup at SS
-     - 55
-     - +165.7 (``tower_ready``)
-     - +156.5 (``tower_ready``)
-     - -10.6 to -8.8
-     - -10.6 to -8.6
-   * - inputs, hold at FF
-     - 270
-     - +32.2 (``cand1_valid``)
-     - +11.2 (``tower_data[107]``)
-     - -24.1 to -20.9
-     - -26.9 to -20.5
-   * - outputs, hold at FF
-     - 55
-     - +66.5 (``res0_data[5]``)
-     - +51.6 (``res0_data[5]``)
-     - -15.7 to -13.3
-     - -17.1 to -12.2
+   * - run
+     - pins
+     - worst optimism
+     - pessimism into the tiles
+     - pessimism out of the tiles
+   * - SS setup, func
+     - 2,628
+     - +0.3
+     - 7.5, 7.4, 7.2
+     - 6.2, 3.4, 0.0
+   * - TT setup, func
+     - 2,628
+     - **+4.7** at ``u_tile_11/result_sum[5]``, 14 pins over 1.0
+     - 6.6, 6.4, 6.3
+     - 2.5, 0.3, -3.6
+   * - FF setup, func
+     - 2,628
+     - **+11.6** at ``u_tile_11/result_sum[5]``, 45 pins over 1.0
+     - 5.5, 5.2, 5.1
+     - 0.9, -1.2, -11.6
+   * - SS hold, func
+     - 2,628
+     - -0.5
+     - 6.3, 4.2, 0.9
+     - 3.8, 3.4, 2.6
+   * - TT hold, func
+     - 2,628
+     - -0.3
+     - 4.5, 3.1, 1.0
+     - 2.5, 2.1, 1.5
+   * - FF hold, func
+     - 2,628
+     - -0.2
+     - 3.4, 2.4, 1.0
+     - 1.9, 1.5, 0.7
+   * - ``shift``, six runs
+     - 93 each
+     - +0.3 at most
+     - up to 33.7
+     - up to 40.1
 
-The causes, over the 20 worst ports of each group:
+In ``shift`` OpenSTA passes no clock through a clock gate whose test enable is held at 1, so 2,547 of
+the tiles' pins are timed on neither side and 93 are compared.
 
-- Derates. The view's checks are written without derates, and the SDC's 5% reaches the view's arcs but
-  not its checks. This costs 27.6 to 46.0 ps of setup at SS and 18.6 to 22.2 ps of hold at FF into the
-  block. At ``tower_valid`` the view's check holds the capture clock at 516.3 ps behind the pin, where
-  the flat chip's early clock arrives at 496.6 ps.
-- Early clock-to-output. The fast view holds only the late clock-to-output, which the chip also reads
-  for hold, so hold at FF out of the block is 15.7 to 18.1 ps optimistic.
-- Clock edge at ``clk_core``. The view is timed from an ideal clock edge, and the SDC's BUFx2 gives 18
-  to 22 ps at SS and 9.5 to 11 ps at FF. The block's tree is later by it, which at SS gains 6.6 ps into
-  the block and costs 8.5 ps out of it, and at FF costs 3.3 ps of hold into the block and gains 2.8 ps
-  out of it.
-- Edge at the data inputs. With the BUFx2 of the budgets the inputs see 11 to 18 ps at SS and 4.6 to
-  5.5 ps at FF, against the view's ideal edge. This costs 2.7 to 6.7 ps of setup and gains 1.1 to 1.5 ps
-  of hold. A slower driver in the chip would cost more.
+Every optimistic pin is an output of a tile in setup at TT or FF, and the worst sit on the longest nets
+of the top (``result_sum``), where the top's delay calculator takes the view's arc at the net's effective
+capacitance while the tile's own wire to the pin carries the whole load (runs/21_view_tables.rst). On
+run 27's top, outputs on nets up to 15 fF stayed within 0.6 ps, so the tiles' outputs now carry 15 fF as
+their ``max_capacitance``. That limit came after release 1.1 and has not been through ``make signoff``.
 
-The other shares are under 2.5 ps: the clock at the block's pin (1.9 ps earlier flat at SS), the view's
-arcs at the port's load (0.4 to 2.3 ps, the most at ``cand0_ready`` and ``cand1_ready``, whose pins
-carry 3.2 and 3.4 fF in the view on top of the 10 fF load; whether this counts wire twice was not
-traced), and the flat path's own register (up to 1.7 ps). ``scan_out[7:0]`` is timed on the view only,
-because in ``func`` the block holds it at 0 through ``scan_en``, while the view, written with
-``scan_en`` free, keeps its clock-to-output arcs.
+The top's sign-off slack into the tiles is below the flat slack on the same paths: at SS in ``func`` by
+7.2 to 7.5 ps over the 20 worst pins. The scripts' split gives 3.7 to 3.8 ps of it to the clock at the
+tile's pin, which the view takes on the lower bound of the clock pin's capacitance range for setup, and
+the rest to the tile's own part of the path, the view's check against the tile timed alone at the top's
+slews and derates.
 
-On run 24's views (commit ``7a1aae9``) the same comparison reads every port timed in both
-optimistic again: setup at SS by 28.0 to 45.9 ps into the block and 8.7 to 13.0 ps out of it, and hold
-at FF by 22.7 to 30.6 ps into the block and 13.3 to 18.0 ps out of it. On run 27's views (release 1.0, commit
-``96b34f3``; run 26 gave the same tables) it reads setup at SS 29.8 to 41.6 ps optimistic into the block (270 ports) and 8.9 to
-15.4 ps out of it (55 ports), and hold at FF 17.3 to 24.4 ps into it and 10.2 to 17.9 ps out of it, the
-derates the largest share at every port.
+.. list-table:: The top's views against flat timing, run 32 (ps)
+   :header-rows: 1
+   :widths: 14 10 22 27 27
 
-The chip's timing of the block on these views is therefore optimistic at every port, by up to 42 ps of
-setup at SS and 25 ps of hold at FF in release 1.0, and the flat figures are the measure at the ports. The second pass
-that the flow has for the tile's views (checks with the derates and the fast view's early
-clock-to-output, behind ``VIEW_PIN_SLEWS``) is not applied to the top's views. TT, ``shift``, setup at
-FF and hold at SS were not compared.
+   * - run
+     - ports
+     - worst optimism
+     - pessimism into the block
+     - pessimism out of the block
+   * - SS setup, func
+     - 325
+     - -0.0
+     - 2.1, 0.2, 0.2
+     - 0.1, 0.1, 0.1
+   * - TT setup, func
+     - 325
+     - -0.1
+     - 2.8, 0.2, 0.1
+     - 0.1, 0.1, 0.1
+   * - FF setup, func
+     - 325
+     - -0.0
+     - 3.1, 0.2, 0.2
+     - 0.1, 0.1, 0.0
+   * - SS hold, func
+     - 325
+     - -0.1
+     - 38.5, 1.0, 0.3
+     - 0.2, 0.2, 0.1
+   * - TT hold, func
+     - 325
+     - -0.0
+     - 22.8, 0.7, 0.3
+     - 0.1, 0.1, 0.0
+   * - FF hold, func
+     - 325
+     - -0.0
+     - 14.4, 0.5, 0.2
+     - 0.2, 0.1, 0.1
+   * - ``shift``, six runs
+     - 274 each
+     - -0.0 at most
+     - up to 38.5
+     - not reported by the script
 
+The eight ``scan_out`` ports are timed on the view only in ``func``, where the block holds them at 0, and
+59 ports in ``shift``. The large hold pessimism into the block sits at a few handshake inputs
+(``res1_ready``, ``res0_ready``, ``cand0_valid``), whose checks hold at an ideal edge, the bottom of the
+range, where the chip's BUFx2 of the SDC gives a slower one.
 Clock
 -----
 
@@ -674,14 +737,16 @@ the block's power mesh, so the chip routes no signal across the block.
 Status
 ------
 
-Release 1.0 is commit ``96b34f3``, built by run 27: one ``make signoff`` from a clean checkout of that
-commit (2 h 15 min), then ``signoff run --release`` on each level (runs/19_release_run.rst). In it both
-``iso_tile`` and ``hallstatt_iso`` are signed off (SIGNOFF PASS in the plain run and with the release
-bars), every project check passes, and the project's flat timing of the chip passes: setup at SS
-+5.3 ps, hold at FF +4.6 ps, insertion at most 529.9 ps at SS and skew 66.3 ps at SS and 55.5 ps at FF
-over all 34,345 flops. The top's own margins are small: setup at SS +6.2 ps and hold at FF +4.9 ps in
-sign-off. Port skew at the top is 24.2, 31.1 and 36.0 ps at SS, TT and FF (at most 44.6). Run 27 gave
-the same figures as run 26, which had reached them through a continuation after its physical ECO
-failed (runs/18_closing_run.rst); the physical ECO is off in this release. The block's views are
-optimistic against flat timing by the figures in the comparison above, so a chip team that times the
-block on its Liberty keeps that margin in hand. The README keeps the full table.
+Release 1.1 is commit ``d352b88``, built by run 32: one ``make signoff`` from a clean checkout of that
+commit (3 h 12 min), then ``signoff run --release`` on each level (runs/22_release_1_1.rst). ``iso_tile``
+is signed off (SIGNOFF PASS in the plain run and with the release bars). ``hallstatt_iso`` is not: it
+misses hold at FF by 22.7 ps at 69 shift paths inside the result FIFO, and flat timing finds the same
+misses, while setup at SS holds +4.5 ps (flat +2.8 ps). Flat insertion is at most 531.2 ps at SS, with
+skew 76.2 ps at SS and 64.8 ps at FF over all 34,345 flops. Run 33, a continuation of the same routed
+database with the physical ECO on, passes sign-off's slack in both modes (hold at FF +5.0 ps, setup at
+SS +3.3 ps); it is not a release.
+
+The top's views in this release read no more slack than flat timing at any port. The tiles' views read
+up to 11.6 ps (FF) and 4.7 ps (TT) more setup slack than flat timing at 59 tile outputs on the top's
+longest nets, and are within 1.0 ps everywhere else. The README keeps the full table. Release 1.0
+(commit ``96b34f3``, run 27) stays buildable from its commit; its views were optimistic at every port.

@@ -336,3 +336,66 @@ the figure was not taken at that stage.
      - die 81,519
      - 11,840 synthesized
      - ``20_eco_route_rules.rst``
+   * - 29
+     - top, run 27's routed tile with views written as ``VIEW_PIN_SLEWS`` 1 wrote them, the top from
+       synthesis; clone of ``9f34368``; 14 threads
+     - global placement diverged (GPL-0305): its first timing-driven repair put 2,858 buffers on 627
+       nets at an overflow of 0.63 (+11.9%)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``21_view_tables.rst``
+   * - 30
+     - top, run 27's routed tile with the first table views (``449edfb``), the load nets held from
+       repair in global placement (``3f3e7a8``); 14 threads
+     - global route; detailed route stopped in its first iteration when the views changed again
+     - +0.09 ps (flow, global route)
+     -
+     - +8.80 ps (flow, global route)
+     - 0
+     -
+     -
+     -
+     - ``21_view_tables.rst``
+   * - 31
+     - views of both levels from run 27's final databases (``449edfb``, then ``d352b88``) against run 27's
+       flat chip, both comparisons at SS, TT and FF in both modes; scratch sessions
+     - the top's views within 0.1 ps of flat timing everywhere; the tiles' views optimistic in setup out of
+       the tiles at FF (13.8 ps) and TT (5.7 ps) and in hold into two pins at SS (4.2 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``21_view_tables.rst``
+   * - 32
+     - both, ``make signoff`` from a clean checkout of ``d352b88`` in one pass (3 h 12 min), the lock beside
+       the clone, then ``signoff run --release`` on each level; 14 threads; release 1.1
+     - tile SIGNOFF PASS, also with ``--release``; top SIGNOFF FAIL (hold at FF); 20 of 23 project steps
+       pass (top sign-off, flat timing and the tiles' views against flat timing fail)
+     - +4.5 ps (top, SS); flat +2.8 ps
+     - 0.0 ps
+     - -22.7 ps (top, FF, 69 endpoints); flat -22.7 ps
+     - 0
+     - 0 (detailed route)
+     - die 81,519
+     - 11,157 own cells
+     - ``22_release_1_1.rst``
+   * - 33
+     - top, run 32's routed database in a clone of ``d352b88`` with the physical ECO (``ECO_PHYSICAL=1``),
+       then ``signoff run`` on the top alone; 14 threads
+     - slack passes in both modes; verdict FAIL on levels and record, which the side run does not serve
+     - +3.3 ps (top, SS)
+     - 0.0 ps
+     - +5.0 ps (top, FF)
+     - 0
+     - 0 (detailed route and the ECO's incremental route)
+     - die 81,519
+     - 11,157 own cells
+     - ``22_release_1_1.rst``

@@ -10,92 +10,119 @@ instances of the tile `iso_tile` and the top `hallstatt_iso`.
 
 ![routed top](doc/images/hallstatt_iso_route.png)
 
-The routed top, run 27 (240.2 by 339.4 um): twelve tiles in three columns and four rows, the spine
+The routed top, run 32, the release 1.1 run (240.2 by 339.4 um): twelve tiles in three columns and four rows, the spine
 across the middle and the strip along the north edge. The load buses run down the columns on M7 over
 the three northern tile rows (pink), one gcell column each, with their repeaters in the row channels
 and on the spine. Picture from `flow/hallstatt_iso/save_image.tcl`, as `make top-image` draws it.
 
 ## Targets and measured results
 
-Figures are from run 27, the release run (commit `96b34f3`, runs/19_release_run.rst), unless the row names
-another run. Run 26 (runs/18_closing_run.rst) gave the same figures in every row.
+Figures are from run 32, the release 1.1 run (commit `d352b88`, runs/22_release_1_1.rst), unless the row
+names another run. The tile is the same as in release 1.0 (run 27), item for item.
 
 | target | limit | tile | top | from |
 |---|---|---|---|---|
-| setup, func | 0.892 ns, slack >= 0 | SS +14.9, TT +108.2, FF +153.2 ps | SS +6.2, TT +131.5, FF +194.9 ps | sign-off |
-| hold, func | slack >= 0 | SS +15.8, TT +6.8, FF +5.5 ps | SS +19.9, TT +11.8, FF +4.9 ps | sign-off |
-| setup / hold, shift at 10 ns | slack >= 0 | SS +6.70 ns / FF +5.5 ps | SS +6.47 ns / FF +4.9 ps | sign-off |
+| setup, func | 0.892 ns, slack >= 0 | SS +14.9, TT +108.2, FF +153.2 ps | SS +4.5, TT +126.9, FF +183.1 ps | sign-off |
+| hold, func | slack >= 0 | SS +15.8, TT +6.8, FF +5.5 ps | SS +17.8, TT +3.0 ps, **FF -22.7 ps** (69 endpoints) | sign-off |
+| setup / hold, shift at 10 ns | slack >= 0 | SS +6.70 ns / FF +5.5 ps | SS +6.43 ns / **FF -22.7 ps** | sign-off |
 | uncertainty, derates | 27 / 8 ps, 5% | sdc passed | sdc passed | sign-off |
-| mean clock arrival at the registers, the port budgets' reference | | 292.0 ps SS (tile alone) | 487.5 ps SS, 357.7 ps TT, 283.7 ps FF | sign-off clocks |
-| port skew from the registers' mean | 44.6 ps | 23.9 ps | 24.2 ps SS, 31.1 ps TT, 36.0 ps FF | sign-off |
-| clock slew at TT | 60 ps | 28.8 ps | 31.3 ps | sign-off |
-| data slew | 320 ps | 237 ps | 314 ps | sign-off |
-| insertion, chip pin to any flop | <= 595 ps | 292 ps (tile alone) | 529.9 ps flat at SS | `scripts/clock_insertion.sh` |
-| skew over all flops | <= 100 ps | 34 ps (tile alone) | 66.3 ps flat at SS, 55.5 ps at FF | `scripts/clock_insertion.sh` |
-| flat timing, func | slack >= 0 | | setup +5.3 ps SS, hold +4.6 ps FF | `scripts/flat_timing.sh` |
+| mean clock arrival at the registers, the port budgets' reference | | 292.0 ps SS (tile alone) | 495.1 ps SS, 364.1 ps TT, 289.4 ps FF | sign-off clocks |
+| port skew from the registers' mean | 44.6 ps | 23.9 ps | 27.5 ps SS, 16.4 ps TT, 15.8 ps FF | sign-off |
+| clock slew at TT | 60 ps | 28.8 ps | 32.5 ps | sign-off |
+| data slew | 320 ps | 237 ps | 319 ps | sign-off |
+| insertion, chip pin to any flop | <= 595 ps | 292 ps (tile alone) | 531.2 ps flat at SS | `scripts/clock_insertion.sh` |
+| skew over all flops | <= 100 ps | 34 ps (tile alone) | 76.2 ps flat at SS, 64.8 ps at FF | `scripts/clock_insertion.sh` |
+| flat timing, func | slack >= 0 | | setup +2.8 ps SS, **hold -22.7 ps FF** | `scripts/flat_timing.sh` |
+| views against flat timing | no more slack than flat, 1.0 ps tolerance | **optimistic at 59 tile pins** in setup out of the tiles at TT and FF, up to 11.6 ps | within 1.0 ps everywhere | `scripts/model_vs_flat.sh`, `scripts/top_model_vs_flat.sh` |
 | latency, uncontended | <= 16 cycles | | 13 | bench workload |
 | event time, uniform | <= 504 cycles | | 214 (clean event 196) | bench workload |
-| Vt mix | SLVT <= 25%, RVT >= 30% | RVT 78.9%, LVT 19.8%, SLVT 1.3% | RVT 86.6%, LVT 12.8%, SLVT 0.5% | `scripts/vt_mix.py` |
+| Vt mix | SLVT <= 25%, RVT >= 30% | RVT 78.9%, LVT 19.8%, SLVT 1.3% | RVT 82.0%, LVT 16.6%, SLVT 1.4% (22,904 cells) | `scripts/vt_mix.py` |
 | utilization, tile | 60% | 64.3% routed, 57% placed | | sign-off; run 8 |
 | tile aspect | near square | 1.00 (69.39 um) | | |
 | channels | <= 12 um, repeaters only | | 8 um; buffers (hold buffers included) and inverters only, placed and final | `scripts/check_floorplan.py` |
 | die area | tile <= 4,900 um2, top <= 83,000 um2 | 69.39 x 69.39 um (4,815 um2) | 240.2 x 339.4 um (81,519 um2) | sign-off goals |
-| static IR drop | tile 1.0%, top 2.0% | 0.22% | 0.60% VDD, 0.82% VSS | sign-off ir |
-| power, workload at TT | | 1.408 mW | 24.93 mW | sign-off power |
+| static IR drop | tile 1.0%, top 2.0% | 0.22% | 0.55% VDD, 0.87% VSS | sign-off ir |
+| power, workload at TT | | 1.408 mW | 25.59 mW | sign-off power |
 | routing layers | tile M1-M6, top M1-M7 | routing passed | routing passed | sign-off |
 | DRC, LVS | clean | clean, 0 routing violations | clean, 0 routing violations | sign-off |
-| coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 29 of 30, 20 of 20; 30 of 30 with the bench of `7828928` | 100%, 29 of 30, 19 of 20 | sign-off; `signoff run --only` for `7828928` |
-| cells | ceilings 72,000 and 48,000 | 18,330 synthesized | 11,157 own cells (20,757 placed) | sign-off size |
+| coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 30 of 30, 20 of 20 | 100%, 29 of 30, 19 of 20 | sign-off |
+| cells | ceilings 72,000 and 48,000 | 18,096 mapped | 11,157 own cells | sign-off size |
 | scan | 4 chains a tile, 8 at the top | 4 x 640 to 641 | 8 x 4,291 to 4,295, shift simulation passed | `tests/scan/run.sh` |
 
 ## Status
 
-Both levels give **SIGNOFF PASS** in run 27, also with `--release`, and so does every project check of
-`make signoff` (21 of 21 steps passed). Run 27 is one `make signoff` from a clean checkout of `96b34f3`,
-the release commit, in one pass (runs/19_release_run.rst). It repeats run 26 exactly: the same routing
-violations at every iteration, the same three threshold-voltage swaps, and the same sign-off figures at
-both levels. Run 26 had reached them only through a continuation at `96b34f3` after its physical ECO
-failed (runs/18_closing_run.rst).
+Release 1.1 (run 32, commit `d352b88`) gives **SIGNOFF PASS** for `iso_tile` and **SIGNOFF FAIL** for
+`hallstatt_iso`, in the plain run and with `--release`. The top misses hold at FF by 22.7 ps at 69
+endpoints, all of them shift paths inside the result FIFO (a register's output into the next entry's
+scan input), in both modes, and flat timing finds the same misses. Everything else at the top passes,
+setup at SS at +4.5 ps. The lock check passed at both levels. The release is therefore not signed off
+at the top. `make signoff` ended `signoff: 20 passed, 3 failed` (top-signoff, flat-timing, model-vs-flat).
 
-What closed the top (runs/17_banded_clock_tree.rst): the top's register tree had been rooted in the
-north strip, so the spine's ungated registers, the result buffers' among them, took their clock 150 um up
-and back. Each band now has a branch of its own, the registers a branch clocks directly get leaves of at
-most 32 registers over 32 um with the driver at the centre, and clock gates whose registers are all
-early are raised as a whole. Against run 24: setup at SS from -2.5 to +6.2 ps, hold at FF from -26.9 to
-+4.9 ps, port skew at FF from 98.3 to 36.0 ps, clock slew at TT from 96.5 to 31.3 ps, flat setup from
--13.1 to +5.3 ps, flat hold from -39.5 to +4.6 ps, flat insertion from 597.4 to 529.9 ps and skew at FF
-from 127.7 to 55.5 ps.
+What release 1.1 changed (runs/21_view_tables.rst): the views of both levels are written as tables over
+the slews at their pins with the block's own derates, late and early clock-to-output, capacitance
+ranges and pin limits (doc/integration.rst, "Timing views"), and two project checks compare them with
+flat timing at every pin in setup and hold at SS, TT and FF in both modes. The top's views read no more
+slack than flat timing anywhere beyond the 1.0 ps tolerance. The top was built on the tiles' new views,
+and its global placement, which had diverged on views with pin limits, converges since the load buses
+are held from the placer's repair until they get their planned repeaters.
+
+Where the hold misses come from: with views that no longer hide the tiles' own hold needs, the top took
+3,186 hold buffers after its clock tree (2,258 in release 1.0), routed with a third more violations in
+the first iteration, and after routing read 107.5 ps of setup and 17.3 ps of hold short of the global
+route's estimate. The timing ECO, with its physical part off as in release 1.0, repaired setup by 103
+threshold-voltage swaps and left hold.
+
+Run 33 continued run 32's routed top with the physical ECO on (`ECO_PHYSICAL=1`, a continuation, not
+a release): 425 hold buffers and resized cells, 850 nets routed again incrementally to no marker, then
+108 threshold-voltage swaps. Sign-off of that top, run alone into a folder of its own, passed slack in
+both modes at every corner, hold at FF +5.0 ps and setup at SS +3.3 ps (runs/22_release_1_1.rst). Its
+verdict was FAIL on two items of the hierarchy and the record: levels (no run of the tile in that
+folder) and record (its figures against the record of the release commit, which holds run 27's). Its
+power figure, 8.7 mW against 25.6 mW in run 32, was not traced.
 
 Open points:
 
-- The physical ECO (`ECO_PHYSICAL` 1: port-register clock swaps and hold repair on the routed
-  database, routed incrementally) is off in release 1.0, where the routed database takes
-  threshold-voltage swaps only (3 in run 27). Run 26's ECO had failed because a router in a later
-  session holds the routed clock wires to the clock tree's non-default rule at the pins: run 27's
-  routed top, routed again unchanged, read 1,231 spacing markers, and 0 with the rules taken off.
-  Commit `e81cee9` takes them off in the ECO, and in run 28 (a continuation of run 27's routed
-  database, runs/20_eco_route_rules.rst) the ECO routed incrementally to 0 violations in 10 min, both
-  levels passed sign-off and every project check, and the top's hold at FF rose from 4.9 to 5.9 ps
-  (flat from 4.6 to 5.9 ps), setup at SS going from 6.2 to 5.9 ps. `ECO_PHYSICAL` stays 0 until a
-  clean `make signoff` with it on, and its hold buffers are HB4xp67 cells, which the flow's other
-  stages bar (`*xp*`); whether the ECO should keep to that list is open.
-- The tiles' and the top's timing views are written with ideal edges at their pins and without derates
-  on their checks, so timing on them is optimistic. In run 27 (as in run 26), over the 20 worst paths, the tiles' views
-  read 11.2 to 72.0 ps of setup at SS too much into the tiles, mostly from the pin slew and the derates,
-  and 17.4 to 30.3 ps out of them; the top's views read 29.8 to 41.6 ps of setup at SS and 17.3 to 24.4 ps
-  of hold at FF too much at its inputs, and 8.9 to 15.4 and 10.2 to 17.9 ps at its outputs, mostly from
-  the derates (`doc/integration.rst`). The flow's fix for the tile (`VIEW_PIN_SLEWS`) is off, because the
-  top's global placement diverged on such views.
-- Two mutants survive at the top; neither can show at a port, and sign-off's mutants run without RTL
-  assertions (`doc/verification.rst`). The tile's one survivor of release 1.0 (mutant 5, bit 1 of the
-  inner squared radius stuck at 0 in one comparison) is caught by the configuration events that
-  `7828928` adds to the bench, after the release.
-- The top's hold margin at FF is 4.9 ps in sign-off and 4.6 ps flat in release 1.0 (5.9 ps and 5.9 ps
-  with run 28's physical ECO); the tile's is 5.5 ps.
+- The top's hold at FF (-22.7 ps, 69 endpoints) in release 1.1. Run 33 shows the physical ECO closing it (+5.0 ps, setup at SS +3.3 ps) on the same routed
+  database; a `make signoff` from a clean checkout with `ECO_PHYSICAL=1` has not been run. Its 425 hold
+  buffers are HB4xp67 cells, which the other stages bar (`*xp*`), since the fill stage's session where
+  the ECO runs does not apply the flow's cell list.
+- The tiles' views read up to 11.6 ps (FF) and 4.7 ps (TT) more setup slack than flat timing at 59
+  outputs of the tiles, on the top's longest nets, so `model-vs-flat` fails in release 1.1. The top's
+  delay calculator takes a view's arc at its net's effective capacitance, while the tile's wire to the
+  pin carries the whole load. After two attempts on the views (the tables, then the pin capacitances) a
+  third puts a 15 fF `max_capacitance` on the tiles' outputs, under which run 27's top read at most
+  0.6 ps; it came after the release and has not been through `make signoff`. Setup at FF keeps over
+  150 ps of slack, and at SS these outputs are within 0.3 ps.
+- The margins fell against release 1.0: top setup at SS from +6.2 to +4.5 ps and flat setup from +5.3
+  to +2.8 ps, since the top now closes on views that are pessimistic by about 7 ps into the tiles.
+- Two mutants survive at the top; neither shows at a port (`doc/verification.rst`).
 - The channel check counts the library's hold buffers (`HB`) with the buffers that the plan admits in a
-  channel, since `fb25c61`; run 24's three hold buffers in the south row channel, which failed it then,
-  would pass it now. The final databases of runs 26 and 27 have no `HB` cell at all (their ECO made no
-  hold repair); run 28's 256 passed it.
+  channel.
+
+## Release 1.1
+
+Release 1.1 is commit `d352b88`, built by run 32 (runs/22_release_1_1.rst). Its `make signoff` ran from
+a clean clone of that commit under `env -i` with an empty home and the specification's lock beside the
+clone, with 14 threads on the 15-core machine, from 07:25 to 10:38 UTC (11,542 s, 3 h 12 min), in one pass, and
+ended `signoff: 20 passed, 3 failed`. `signoff run --release` then ran on its build:
+
+| level | plain run (in `make signoff`) | `--release` |
+|---|---|---|
+| `iso_tile` | SIGNOFF PASS (27 passed, lock passed) | SIGNOFF PASS (28 passed, 441 s) |
+| `hallstatt_iso` | SIGNOFF FAIL (28 passed, lock passed; slack: hold at FF -22.7 ps) | SIGNOFF FAIL (29 passed; slack, 1,729 s) |
+
+The three failed steps are the top's sign-off and flat timing, both on the hold misses above, and the
+tiles' views against flat timing (59 pins, below). Every other project check passed, the deliberate
+faults of each check among them (the views with checks 20 ps low failed both comparisons).
+`make handoff` wrote every view listed below, and `scripts/check_views.sh` read them back and passed.
+
+The views against flat timing in release 1.1, as the two checks read them (doc/integration.rst, "The
+views against flat timing"):
+
+| views | compared | worst optimism | pessimism over the 20 worst, setup at SS | pessimism over the 20 worst, hold at FF |
+|---|---|---|---|---|
+| `iso_tile` (top on the tiles' views) | 2,628 pins a run in `func`, 93 in `shift` | +11.6 ps at FF and +4.7 ps at TT (setup out of the tiles, 59 pins); within 1.0 ps in every other run | 7.2 to 7.5 ps in, up to 6.2 ps out | 1.0 to 3.4 ps in, 0.7 to 1.9 ps out |
+| `hallstatt_iso` (the chip on the top's views) | 325 ports a run in `func`, 274 in `shift` | none (-0.0 ps at worst) | 0.2 to 2.1 ps in, 0.1 ps out | 0.2 to 14.4 ps in (median 0.5), 0.1 to 0.2 ps out |
 
 ## Release 1.0
 
@@ -112,7 +139,7 @@ then ran on its build:
 `make handoff` in that run wrote every view listed below, and `scripts/check_views.sh` read them back
 (it passed, and the slacks it read equal sign-off's in both modes at every corner of both levels). The
 51 text views (Liberty, LEF, netlists, SPEF, SDC) equal run 26's apart from their date lines; the GDS
-files were not compared. Open items of the release, with their figures, are the open points above.
+files were not compared. Its open items are listed in runs/19_release_run.rst.
 
 After the release, `7828928` adds configuration events to the bench (the tile's mutant 5 is caught),
 and `e81cee9` mends the physical ECO, which stays off by default (run 28); the other later commits
