@@ -139,7 +139,9 @@ then ran on its build:
 `make handoff` in that run wrote every view listed below, and `scripts/check_views.sh` read them back
 (it passed, and the slacks it read equal sign-off's in both modes at every corner of both levels). The
 51 text views (Liberty, LEF, netlists, SPEF, SDC) equal run 26's apart from their date lines; the GDS
-files were not compared. Its open items are listed in runs/19_release_run.rst.
+files were not compared. Its open items were the physical ECO (off), the views' optimism against flat
+timing (up to 72.0 ps into the tiles and 41.6 ps at the top's ports), two surviving top mutants and the
+top's small margins (hold at FF +4.9 ps, setup at SS +6.2 ps).
 
 After the release, `7828928` adds configuration events to the bench (the tile's mutant 5 is caught),
 and `e81cee9` mends the physical ECO, which stays off by default (run 28); the other later commits
