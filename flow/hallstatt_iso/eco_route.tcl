@@ -197,6 +197,12 @@ foreach inst [$eco_block getInsts] {
 }
 
 # 2. HOLD
+# The fill stage's session sets no dont-use list, and without one the resizer chose HB4xp67 for all 425
+# hold buffers of run 33, a cell that every other stage bars (*xp*). The flow's list holds here too.
+if {![info exists ::env(DONT_USE_CELLS)] || $::env(DONT_USE_CELLS) eq ""} {
+    utl::error FLW 9182 "ECO: no DONT_USE_CELLS for the hold repair"
+}
+set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
