@@ -84,9 +84,9 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT)/flow/hallstatt_iso/tile_clock_route.tcl
 # A timing ECO on the routed database, before filling: port-register clock buffers to SLVT and hold
 # buffers, routed incrementally (ECO_PHYSICAL = 0 leaves both out), then threshold-voltage swaps for setup.
 export PRE_FILLCELL_TCL = $(PROJECT)/flow/hallstatt_iso/eco.tcl
-# The swaps aim at 12 ps of setup on the routed RC. At 5 ps, sign-off read +4.5 ps (run 32) and +3.3 ps
-# (run 33) against the swap pass's +5.05, and flat timing +2.8 ps on the strip's enables from tower_valid,
-# under release 1.0's +6.2 ps at the top and +5.3 ps flat.
+# The swaps aim at 12 ps of setup on the routed RC, above release 1.0's +6.2 ps at the top. Since the swap
+# pass reads the renamed database and chooses the port budgets' reference on the routed clock, sign-off
+# reads what it reads (+12.5 ps against +12.47 on run 32's routed top, run 36; +3.7 against +12.33 before).
 export ECO_SETUP_MARGIN ?= 12
 # The physical ECO is on. In run 26 its route failed (DRT-1231, then 1,259 markers), because a later router
 # session holds the routed clock wires to the clock tree's non-default rule; with the rules taken off it
@@ -98,5 +98,8 @@ export ECO_PHYSICAL ?= 1
 # The flow reads the strip's port registers about 10 ps nearer the mean than sign-off does (early arrivals
 # against sign-off's late ones, run 18), so the goal for port skew sits that far under sign-off's 44.6 ps.
 export ECO_PORT_SKEW_GOAL ?= 26
-export ECO_HOLD_MARGIN ?= 10
+# The hold buffers' nets are routed after their repair, and on run 32's routed top a 10 ps margin left
+# +1.8 ps of hold at FF in sign-off (492 cells, run 36) and 16 ps left +7.6 ps (1,525 cells, 3,033 nets
+# routed again, run 37), above release 1.0's +4.9 ps.
+export ECO_HOLD_MARGIN ?= 16
 export POST_FILLCELL_TCL = $(PROJECT)/flow/hallstatt_iso/supplies.tcl

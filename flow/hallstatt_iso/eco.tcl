@@ -20,11 +20,35 @@ proc eco_unrouted {block} {
     return $count
 }
 
+# NAMES
+# The clock tree stage names each register leaf's buffer after its net (clk_core_top_leaf_N and its net
+# of the same name). The netlist then declares a wire and a cell of one name, which Yosys refuses, and a
+# SPEF's node names on such a net ("net:index") read as pins of the instance, so the net loses its
+# parasitics (run 26's first sign-off; in the ECO's own sessions of runs 33 and 35, STA-1652 on the
+# strip's and the top's leaf nets, which the swap pass then timed without their wires: it read +12.3 ps
+# where sign-off read +3.7 ps on a path into the strip). Every instance that shares its name with a net
+# therefore takes the suffix _buffer first, and the ECO's sessions read the renamed database. A name
+# changes nothing in the placement or the wires.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] eq "NULL"} {
+        continue
+    }
+    if {[$block findInst ${name}_buffer] ne "NULL"} {
+        utl::error FLW 9149 "Cannot rename $name: ${name}_buffer exists"
+    }
+    $inst rename ${name}_buffer
+    incr renamed
+}
+utl::info FLW 9140 "Instances renamed apart from the net of the same name: $renamed"
+set ::env(ECO_DB) $::env(RESULTS_DIR)/5_2_route_named.odb
+write_db $::env(ECO_DB)
+
 # ECO_PHYSICAL = 0 leaves the physical ECO out: the swaps are then found and made on the database as loaded.
 if {$::env(ECO_PHYSICAL)} {
     source [file join [file dirname [info script]] eco_route.tcl]
-} else {
-    set ::env(ECO_DB) $::env(RESULTS_DIR)/5_2_route.odb
 }
 
 set ::env(ECO_SWAPS) $::env(RESULTS_DIR)/5_2_eco_swaps.txt
@@ -66,23 +90,3 @@ read_spef $::env(ECO_SPEF)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-# NAMES
-# The clock tree stage names each register leaf's buffer after its net (clk_core_top_leaf_N and its net
-# of the same name). The netlist then declares a wire and a cell of one name, which Yosys refuses, and the
-# SPEF's name map gives those nets no parasitics (run 26's first sign-off). Every instance that shares its
-# name with a net takes the suffix _buffer here, after the swaps, which name instances as the swap pass
-# found them. A name changes nothing in the placement or the wires.
-set renamed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$block findNet $name] eq "NULL"} {
-        continue
-    }
-    if {[$block findInst ${name}_buffer] ne "NULL"} {
-        utl::error FLW 9149 "Cannot rename $name: ${name}_buffer exists"
-    }
-    $inst rename ${name}_buffer
-    incr renamed
-}
-utl::info FLW 9140 "Instances renamed apart from the net of the same name: $renamed"

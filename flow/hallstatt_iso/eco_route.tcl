@@ -11,7 +11,6 @@ set eco_db [ord::get_db]
 # The routed database is extracted in a session of its own: extract_parasitics reorders the router's wires
 # as it reads them (record 09), and this session's database must stay the router's.
 proc eco_extract {spef} {
-    set ::env(ECO_DB) $::env(RESULTS_DIR)/5_2_route.odb
     set ::env(ECO_SPEF) $spef
     set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
     exec $openroad -no_init -exit -threads $::env(NUM_CORES) [file join $::env(ECO_SCRIPT_DIR) eco_extract.tcl] \

@@ -2,15 +2,22 @@
 # database as the physical ECO left it (ECO_DB), repairs setup by threshold-voltage swaps, and writes the
 # swaps to ECO_SWAPS, one Tcl list of instance and master a line, so that escaped names keep their escapes. The resizer takes the wires of
 # every net at a cell it swaps, so this session's database is thrown away.
+# The constraints are read once the routed parasitics are in: the port budgets count from the register
+# nearest the mean clock arrival, which the routed clock moves, and the global route's SDC keeps the one
+# chosen before routing (u_lane_input_0's, while sign-off chose a result FIFO register at SS in run 35).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design [file tail $::env(ECO_DB)] 5_1_grt.sdc
-set_propagated_clock [all_clocks]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_DB)
+source $::env(LAYER_PARASITICS_FILE)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 # Extraction alone annotates one of the two corners; read back, the parasitics serve both, as in the final
 # report.
 write_spef $::env(ECO_SPEF)
 read_spef $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
