@@ -487,11 +487,12 @@ slew tables interpolate within 0.05 ps), rounded up. Over the 20 worst pins each
 give the views' pessimism and its causes. ``make signoff`` runs both, and each also runs on views whose
 checks are lowered by 20 ps, which must fail.
 
-On release 1.1 (run 32), the comparison at every pin and port timed on both sides reads as follows.
-Optimism is the view's slack less the flat slack, at its worst over every compared pin; pessimism is the
-flat slack less the view's over the 20 worst pins each way (most, median, least).
+In run 34 (the ``make signoff`` of ``e7a07bd``), the comparison at every pin and port timed on both
+sides reads as follows. Optimism is the view's slack less the flat slack, at its worst over every
+compared pin; pessimism is the flat slack less the view's over the 20 worst pins each way (most, median,
+least). Both checks passed.
 
-.. list-table:: The tiles' views against flat timing, run 32 (ps)
+.. list-table:: The tiles' views against flat timing, run 34 (ps)
    :header-rows: 1
    :widths: 14 10 22 27 27
 
@@ -502,48 +503,51 @@ flat slack less the view's over the 20 worst pins each way (most, median, least)
      - pessimism out of the tiles
    * - SS setup, func
      - 2,628
-     - +0.3
-     - 7.5, 7.4, 7.2
-     - 6.2, 3.4, 0.0
+     - +0.1 at ``u_tile_0/scan_out[1]``
+     - 7.5, 7.3, 7.2
+     - 0.6, 0.1, -0.0
    * - TT setup, func
      - 2,628
-     - **+4.7** at ``u_tile_11/result_sum[5]``, 14 pins over 1.0
-     - 6.6, 6.4, 6.3
-     - 2.5, 0.3, -3.6
+     - +0.2 at ``u_tile_3/result_sum[10]``
+     - 6.6, 6.3, 6.3
+     - 0.5, 0.0, -0.2
    * - FF setup, func
      - 2,628
-     - **+11.6** at ``u_tile_11/result_sum[5]``, 45 pins over 1.0
-     - 5.5, 5.2, 5.1
-     - 0.9, -1.2, -11.6
+     - +0.2 at ``u_tile_11/result_sum[10]``
+     - 5.4, 5.2, 5.1
+     - 0.1, -0.0, -0.2
    * - SS hold, func
      - 2,628
-     - -0.5
-     - 6.3, 4.2, 0.9
-     - 3.8, 3.4, 2.6
+     - -0.5 at ``u_tile_0/load_valid``
+     - 6.4, 4.2, 1.9
+     - 7.1, 3.4, 2.4
    * - TT hold, func
      - 2,628
-     - -0.3
-     - 4.5, 3.1, 1.0
-     - 2.5, 2.1, 1.5
+     - -0.3 at ``u_tile_0/load_valid``
+     - 4.6, 3.1, 2.2
+     - 2.4, 2.1, 1.8
    * - FF hold, func
      - 2,628
-     - -0.2
-     - 3.4, 2.4, 1.0
-     - 1.9, 1.5, 0.7
+     - -0.2 at ``u_tile_0/load_valid``
+     - 3.4, 2.4, 1.8
+     - 2.0, 1.4, 1.2
    * - ``shift``, six runs
      - 93 each
-     - +0.3 at most
+     - +0.1 at most
      - up to 33.7
      - up to 40.1
 
 In ``shift`` OpenSTA passes no clock through a clock gate whose test enable is held at 1, so 2,547 of
 the tiles' pins are timed on neither side and 93 are compared.
 
-Every optimistic pin is an output of a tile in setup at TT or FF, and the worst sit on the longest nets
-of the top (``result_sum``), where the top's delay calculator takes the view's arc at the net's effective
-capacitance while the tile's own wire to the pin carries the whole load (runs/21_view_tables.rst). On
-run 27's top, outputs on nets up to 15 fF stayed within 0.6 ps, so the tiles' outputs now carry 15 fF as
-their ``max_capacitance``. That limit came after release 1.1 and has not been through ``make signoff``.
+In release 1.1's first build (run 32) the tiles' outputs read up to 11.6 ps of setup too much at FF and
+4.7 ps at TT, at 59 outputs on the top's longest nets (``u_tile_11/result_sum[5]`` the worst): the top's
+delay calculator takes a view's arc at its net's effective capacitance, while the tile's own wire to the
+pin carries the whole load (runs/21_view_tables.rst). On run 27's top, outputs on nets up to 15 fF had
+stayed within 0.6 ps, so the tiles' outputs carry 15 fF as their ``max_capacitance`` (``ebbcb19``). The
+top's repair then keeps every tile output under it (the worst is ``u_tile_10/result_sum[4]`` at 10.6 fF
+in run 34), and no output reads more than 0.2 ps too much. A chip that uses the tile's view elsewhere
+must hold the same limit.
 
 The top's sign-off slack into the tiles is below the flat slack on the same paths: at SS in ``func`` by
 7.2 to 7.5 ps over the 20 worst pins. The scripts' split gives 3.7 to 3.8 ps of it to the clock at the
@@ -551,7 +555,7 @@ tile's pin, which the view takes on the lower bound of the clock pin's capacitan
 the rest to the tile's own part of the path, the view's check against the tile timed alone at the top's
 slews and derates.
 
-.. list-table:: The top's views against flat timing, run 32 (ps)
+.. list-table:: The top's views against flat timing, run 34 (ps)
    :header-rows: 1
    :widths: 14 10 22 27 27
 
@@ -562,39 +566,39 @@ slews and derates.
      - pessimism out of the block
    * - SS setup, func
      - 325
-     - -0.0
-     - 2.1, 0.2, 0.2
-     - 0.1, 0.1, 0.1
+     - -0.0 at ``res1_valid``
+     - 1.5, 0.2, 0.2
+     - 0.1, 0.1, 0.0
    * - TT setup, func
      - 325
-     - -0.1
-     - 2.8, 0.2, 0.1
-     - 0.1, 0.1, 0.1
+     - +0.0 at ``res1_valid``
+     - 1.5, 0.2, 0.1
+     - 0.1, 0.1, -0.0
    * - FF setup, func
      - 325
-     - -0.0
-     - 3.1, 0.2, 0.2
-     - 0.1, 0.1, 0.0
+     - -0.1 at ``res1_valid``
+     - 1.7, 0.2, 0.1
+     - 0.1, 0.1, 0.1
    * - SS hold, func
      - 325
-     - -0.1
-     - 38.5, 1.0, 0.3
-     - 0.2, 0.2, 0.1
+     - -0.0 at ``scan_in[0]``
+     - 27.1, 0.8, 0.4
+     - 0.2, 0.2, 0.2
    * - TT hold, func
      - 325
-     - -0.0
-     - 22.8, 0.7, 0.3
-     - 0.1, 0.1, 0.0
+     - +0.0 at ``res1_valid``
+     - 16.4, 0.6, 0.3
+     - 0.1, 0.1, 0.1
    * - FF hold, func
      - 325
-     - -0.0
-     - 14.4, 0.5, 0.2
-     - 0.2, 0.1, 0.1
+     - -0.0 at ``res1_valid``
+     - 10.4, 0.4, 0.2
+     - 0.1, 0.1, 0.1
    * - ``shift``, six runs
      - 274 each
-     - -0.0 at most
-     - up to 38.5
-     - not reported by the script
+     - +0.1 at most
+     - up to 27.1
+     - up to 0.2
 
 The eight ``scan_out`` ports are timed on the view only in ``func``, where the block holds them at 0, and
 59 ports in ``shift``. The large hold pessimism into the block sits at a few handshake inputs
@@ -737,16 +741,20 @@ the block's power mesh, so the chip routes no signal across the block.
 Status
 ------
 
-Release 1.1 is commit ``d352b88``, built by run 32: one ``make signoff`` from a clean checkout of that
-commit (3 h 12 min), then ``signoff run --release`` on each level (runs/22_release_1_1.rst). ``iso_tile``
-is signed off (SIGNOFF PASS in the plain run and with the release bars). ``hallstatt_iso`` is not: it
-misses hold at FF by 22.7 ps at 69 shift paths inside the result FIFO, and flat timing finds the same
-misses, while setup at SS holds +4.5 ps (flat +2.8 ps). Flat insertion is at most 531.2 ps at SS, with
-skew 76.2 ps at SS and 64.8 ps at FF over all 34,345 flops. Run 33, a continuation of the same routed
-database with the physical ECO on, passes sign-off's slack in both modes (hold at FF +5.0 ps, setup at
-SS +3.3 ps); it is not a release.
+Release 1.1 is not signed off at the top. Its two builds, each one ``make signoff`` from a clean
+checkout, are run 32 (``d352b88``, runs/22_release_1_1.rst) and run 34 (``e7a07bd``,
+runs/23_eco_timing.rst). ``iso_tile`` is signed off in both (SIGNOFF PASS, and in run 32 also with the
+release bars). ``hallstatt_iso`` is not: run 32 misses hold at FF by 22.7 ps at 69 shift paths inside
+the result FIFO; run 34, with the physical ECO, passes hold (+5.3 ps at FF) and misses setup at SS by
+11.3 ps at 23 endpoints behind ``tower_valid`` (flat timing -8.2 ps at 15), where its ECO's own timing
+read +12.0 ps. In run 34 flat insertion is at most 531.3 ps at SS, with skew 68.3 ps at SS and 51.5 ps
+at FF over all 34,345 flops.
 
-The top's views in this release read no more slack than flat timing at any port. The tiles' views read
-up to 11.6 ps (FF) and 4.7 ps (TT) more setup slack than flat timing at 59 tile outputs on the top's
-longest nets, and are within 1.0 ps everywhere else. The README keeps the full table. Release 1.0
-(commit ``96b34f3``, run 27) stays buildable from its commit; its views were optimistic at every port.
+The flow after ``e6bd720`` times the ECO as sign-off does. On run 34's routed top (run 38, a
+continuation, not a release) its ECO gives sign-off setup at SS +10.7 ps and hold at FF +10.2 ps in
+both modes. No ``make signoff`` of that flow has been run.
+
+Both levels' views in run 34 read no more slack than flat timing beyond the 1.0 ps tolerance at any pin
+or port, in any corner or mode (0.2 ps at worst into and out of the tiles, 0.1 ps at the top's ports).
+The tables above are from that run. Release 1.0 (commit ``96b34f3``, run 27) stays buildable from its
+commit; its views were optimistic at every port.

@@ -399,3 +399,65 @@ the figure was not taken at that stage.
      - die 81,519
      - 11,157 own cells
      - ``22_release_1_1.rst``
+   * - 34
+     - both, ``make signoff`` from a clean checkout of ``e7a07bd`` in one pass (3 h 36 min), the lock beside
+       the clone; 14 threads; release 1.1's second build
+     - tile SIGNOFF PASS; top SIGNOFF FAIL (setup at SS, and the pending row of run 32's hold misses); 21 of
+       23 project steps pass (top sign-off and flat timing fail); both view comparisons pass
+     - -11.3 ps (top, SS, 23 endpoints); flat -8.2 ps
+     - -100.1 ps (top)
+     - +5.3 ps (top, FF); flat +5.3 ps
+     - 0
+     - 0 (detailed route and the ECO's incremental route)
+     - die 81,519
+     - 11,157 own cells
+     - ``23_eco_timing.rst``
+   * - 35
+     - top, run 32's routed database in a clone of ``e7a07bd``: the fill stage's ECO, then sign-off's timing
+       group alone; 4 threads
+     - the ECO's hold buffers from the flow's cell list; the swap pass read +12.3 ps of setup where sign-off
+       read +3.7 ps
+     - +3.7 ps (top, SS)
+     - 0.0 ps
+     - +2.0 ps (top, FF)
+     -
+     - 0 (the ECO's incremental route)
+     - die 81,519
+     - 11,157 own cells
+     - ``23_eco_timing.rst``
+   * - 36
+     - as run 35, with the leaf buffers renamed before the ECO's sessions and the swap pass reading the
+       constraints after the routed parasitics
+     - the swap pass and sign-off agree (+12.47 and +12.5 ps)
+     - +12.5 ps (top, SS)
+     - 0.0 ps
+     - +1.8 ps (top, FF)
+     -
+     - 0 (the ECO's incremental route)
+     - die 81,519
+     - 11,157 own cells
+     - ``23_eco_timing.rst``
+   * - 37
+     - as run 36, hold margin 16 ps
+     - 1,525 ECO cells, 3,033 nets routed again
+     - +12.2 ps (top, SS)
+     - 0.0 ps
+     - +7.6 ps (top, FF)
+     -
+     - 0 (the ECO's incremental route)
+     - die 81,519
+     - 11,157 own cells
+     - ``23_eco_timing.rst``
+   * - 38
+     - top, run 34's routed database in a clone of ``e6bd720``: the fill stage's ECO and the final stages (6
+       threads), then sign-off and the project's flat timing and view checks (14 threads)
+     - sign-off fails only on the record, which it compared with run 32's; flat timing +9.1 ps setup and
+       +6.3 ps hold; the tiles' views within 0.2 ps of flat timing
+     - +10.7 ps (top, SS)
+     - 0.0 ps
+     - +10.2 ps (top, FF)
+     -
+     - 0 (the ECO's incremental route)
+     - die 81,519
+     - 11,157 own cells
+     - ``23_eco_timing.rst``

@@ -10,119 +10,107 @@ instances of the tile `iso_tile` and the top `hallstatt_iso`.
 
 ![routed top](doc/images/hallstatt_iso_route.png)
 
-The routed top, run 32, the release 1.1 run (240.2 by 339.4 um): twelve tiles in three columns and four rows, the spine
+The routed top, run 34 (240.2 by 339.4 um): twelve tiles in three columns and four rows, the spine
 across the middle and the strip along the north edge. The load buses run down the columns on M7 over
 the three northern tile rows (pink), one gcell column each, with their repeaters in the row channels
 and on the spine. Picture from `flow/hallstatt_iso/save_image.tcl`, as `make top-image` draws it.
 
 ## Targets and measured results
 
-Figures are from run 32, the release 1.1 run (commit `d352b88`, runs/22_release_1_1.rst), unless the row
-names another run. The tile is the same as in release 1.0 (run 27), item for item.
+Figures are from run 34, the `make signoff` of commit `e7a07bd` (runs/23_eco_timing.rst), unless the
+row names another run. The tile is the same as in releases 1.0 and 1.1 (runs 27 and 32), item for item.
+Run 34 is not signed off at the top (below); run 38, the current flow's ECO on run 34's routed top,
+gives the figures in the last column where it measured them (a blank cell there was not measured).
 
-| target | limit | tile | top | from |
-|---|---|---|---|---|
-| setup, func | 0.892 ns, slack >= 0 | SS +14.9, TT +108.2, FF +153.2 ps | SS +4.5, TT +126.9, FF +183.1 ps | sign-off |
-| hold, func | slack >= 0 | SS +15.8, TT +6.8, FF +5.5 ps | SS +17.8, TT +3.0 ps, **FF -22.7 ps** (69 endpoints) | sign-off |
-| setup / hold, shift at 10 ns | slack >= 0 | SS +6.70 ns / FF +5.5 ps | SS +6.43 ns / **FF -22.7 ps** | sign-off |
-| uncertainty, derates | 27 / 8 ps, 5% | sdc passed | sdc passed | sign-off |
-| mean clock arrival at the registers, the port budgets' reference | | 292.0 ps SS (tile alone) | 495.1 ps SS, 364.1 ps TT, 289.4 ps FF | sign-off clocks |
-| port skew from the registers' mean | 44.6 ps | 23.9 ps | 27.5 ps SS, 16.4 ps TT, 15.8 ps FF | sign-off |
-| clock slew at TT | 60 ps | 28.8 ps | 32.5 ps | sign-off |
-| data slew | 320 ps | 237 ps | 319 ps | sign-off |
-| insertion, chip pin to any flop | <= 595 ps | 292 ps (tile alone) | 531.2 ps flat at SS | `scripts/clock_insertion.sh` |
-| skew over all flops | <= 100 ps | 34 ps (tile alone) | 76.2 ps flat at SS, 64.8 ps at FF | `scripts/clock_insertion.sh` |
-| flat timing, func | slack >= 0 | | setup +2.8 ps SS, **hold -22.7 ps FF** | `scripts/flat_timing.sh` |
-| views against flat timing | no more slack than flat, 1.0 ps tolerance | **optimistic at 59 tile pins** in setup out of the tiles at TT and FF, up to 11.6 ps | within 1.0 ps everywhere | `scripts/model_vs_flat.sh`, `scripts/top_model_vs_flat.sh` |
-| latency, uncontended | <= 16 cycles | | 13 | bench workload |
-| event time, uniform | <= 504 cycles | | 214 (clean event 196) | bench workload |
-| Vt mix | SLVT <= 25%, RVT >= 30% | RVT 78.9%, LVT 19.8%, SLVT 1.3% | RVT 82.0%, LVT 16.6%, SLVT 1.4% (22,904 cells) | `scripts/vt_mix.py` |
-| utilization, tile | 60% | 64.3% routed, 57% placed | | sign-off; run 8 |
-| tile aspect | near square | 1.00 (69.39 um) | | |
-| channels | <= 12 um, repeaters only | | 8 um; buffers (hold buffers included) and inverters only, placed and final | `scripts/check_floorplan.py` |
-| die area | tile <= 4,900 um2, top <= 83,000 um2 | 69.39 x 69.39 um (4,815 um2) | 240.2 x 339.4 um (81,519 um2) | sign-off goals |
-| static IR drop | tile 1.0%, top 2.0% | 0.22% | 0.55% VDD, 0.87% VSS | sign-off ir |
-| power, workload at TT | | 1.408 mW | 25.59 mW | sign-off power |
-| routing layers | tile M1-M6, top M1-M7 | routing passed | routing passed | sign-off |
-| DRC, LVS | clean | clean, 0 routing violations | clean, 0 routing violations | sign-off |
-| coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 30 of 30, 20 of 20 | 100%, 29 of 30, 19 of 20 | sign-off |
-| cells | ceilings 72,000 and 48,000 | 18,096 mapped | 11,157 own cells | sign-off size |
-| scan | 4 chains a tile, 8 at the top | 4 x 640 to 641 | 8 x 4,291 to 4,295, shift simulation passed | `tests/scan/run.sh` |
+| target | limit | tile | top, run 34 | top, run 38 | from |
+|---|---|---|---|---|---|
+| setup, func | 0.892 ns, slack >= 0 | SS +14.9, TT +108.2, FF +153.2 ps | **SS -11.3 ps** (23 endpoints), TT +123.7, FF +188.3 ps | SS +10.7, TT +126.8, FF +186.1 ps | sign-off |
+| hold, func | slack >= 0 | SS +15.8, TT +6.8, FF +5.5 ps | SS +28.2, TT +17.9, FF +5.3 ps | SS +32.5, TT +19.7, FF +10.2 ps | sign-off |
+| setup / hold, shift at 10 ns | slack >= 0 | SS +6.70 ns / FF +5.5 ps | SS +6.41 ns / FF +5.3 ps | SS +6.44 ns / FF +10.2 ps | sign-off |
+| uncertainty, derates | 27 / 8 ps, 5% | sdc passed | sdc passed | | sign-off |
+| mean clock arrival at the registers, the port budgets' reference | | 292.0 ps SS (tile alone) | 496.9 ps SS, 365.9 ps TT, 291.1 ps FF | | sign-off clocks |
+| port skew from the registers' mean | 44.6 ps | 23.9 ps | 23.3 ps SS, 15.9 ps TT, 19.6 ps FF | 23.7 ps SS, 16.1 ps TT, 20.1 ps FF | sign-off |
+| clock slew at TT | 60 ps | 28.8 ps | 29.6 ps | | sign-off |
+| slew, every pin | 320 ps data, 60 ps clock | 237 ps | no pin within 13.1 ps of its limit (worst `u_tile_8/clk_core`, 46.9 of 60 ps) | | sign-off |
+| insertion, chip pin to any flop | <= 595 ps | 292 ps (tile alone) | 531.3 ps flat at SS | 530.8 ps | `scripts/clock_insertion.sh` |
+| skew over all flops | <= 100 ps | 34 ps (tile alone) | 68.3 ps flat at SS, 51.5 ps at FF | 67.5 ps at SS, 52.3 ps at FF | `scripts/clock_insertion.sh` |
+| flat timing, func | slack >= 0 | | **setup -8.2 ps SS** (15 endpoints), hold +5.3 ps FF | setup +9.1 ps SS, hold +6.3 ps FF | `scripts/flat_timing.sh` |
+| views against flat timing | no more slack than flat, 1.0 ps tolerance | +0.2 ps at worst, every run | +0.1 ps at worst, every run | | `scripts/model_vs_flat.sh`, `scripts/top_model_vs_flat.sh` |
+| latency, uncontended | <= 16 cycles | | 13 | | bench workload |
+| event time, uniform | <= 504 cycles | | 214 (clean event 196) | | bench workload |
+| Vt mix | SLVT <= 25%, RVT >= 30% | RVT 78.9%, LVT 19.8%, SLVT 1.3% | RVT 81.7%, LVT 16.7%, SLVT 1.6% (23,154 cells) | RVT 82.4%, LVT 15.9%, SLVT 1.6% (24,201 cells) | `scripts/vt_mix.py` |
+| utilization, tile | 60% | 64.3% routed, 57% placed | | | sign-off; run 8 |
+| tile aspect | near square | 1.00 (69.39 um) | | | |
+| channels | <= 12 um, repeaters only | | 8 um; buffers (hold buffers included) and inverters only, placed and final | | `scripts/check_floorplan.py` |
+| die area | tile <= 4,900 um2, top <= 83,000 um2 | 69.39 x 69.39 um (4,815 um2) | 240.2 x 339.4 um (81,519 um2) | | sign-off goals |
+| static IR drop | tile 1.0%, top 2.0% | 0.22% | 0.54% VDD, 0.87% VSS | 0.87% at worst | sign-off ir |
+| power, workload at TT | | 1.408 mW | 25.62 mW | 25.67 mW | sign-off power |
+| routing layers | tile M1-M6, top M1-M7 | routing passed | routing passed | | sign-off |
+| DRC, LVS | clean | clean, 0 routing violations | clean, 0 routing violations | clean, 0 markers after the ECO's route | sign-off |
+| coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 30 of 30, 20 of 20 | 100%, 29 of 30, 19 of 20 | | sign-off |
+| cells | ceilings 72,000 and 48,000 | 18,096 mapped | 11,157 own cells | | sign-off size |
+| scan | 4 chains a tile, 8 at the top | 4 x 640 to 641 | 8 x 4,291 to 4,292, shift simulation passed | | `tests/scan/run.sh` |
 
 ## Status
 
-Release 1.1 (run 32, commit `d352b88`) gives **SIGNOFF PASS** for `iso_tile` and **SIGNOFF FAIL** for
-`hallstatt_iso`, in the plain run and with `--release`. The top misses hold at FF by 22.7 ps at 69
-endpoints, all of them shift paths inside the result FIFO (a register's output into the next entry's
-scan input), in both modes, and flat timing finds the same misses. Everything else at the top passes,
-setup at SS at +4.5 ps. The lock check passed at both levels. The release is therefore not signed off
-at the top. `make signoff` ended `signoff: 20 passed, 3 failed` (top-signoff, flat-timing, model-vs-flat).
+Release 1.1 is not signed off at the top. Two builds were made, each a `make signoff` from a clean
+clone with the lock beside it, and in both the tile gives **SIGNOFF PASS** and the top **SIGNOFF FAIL**:
 
-What release 1.1 changed (runs/21_view_tables.rst): the views of both levels are written as tables over
-the slews at their pins with the block's own derates, late and early clock-to-output, capacitance
-ranges and pin limits (doc/integration.rst, "Timing views"), and two project checks compare them with
-flat timing at every pin in setup and hold at SS, TT and FF in both modes. The top's views read no more
-slack than flat timing anywhere beyond the 1.0 ps tolerance. The top was built on the tiles' new views,
-and its global placement, which had diverged on views with pin limits, converges since the load buses
-are held from the placer's repair until they get their planned repeaters.
+| run | commit | top's misses | project steps |
+|---|---|---|---|
+| 32 | `d352b88` | hold at FF -22.7 ps at 69 shift paths in the result FIFO (physical ECO off) | 20 passed, 3 failed |
+| 34 | `e7a07bd` | setup at SS -11.3 ps at 23 endpoints behind `tower_valid`, and the pending row for run 32's hold misses, which nothing fails under any more | 21 passed, 2 failed |
 
-Where the hold misses come from: with views that no longer hide the tiles' own hold needs, the top took
-3,186 hold buffers after its clock tree (2,258 in release 1.0), routed with a third more violations in
-the first iteration, and after routing read 107.5 ps of setup and 17.3 ps of hold short of the global
-route's estimate. The timing ECO, with its physical part off as in release 1.0, repaired setup by 103
-threshold-voltage swaps and left hold.
+Run 34 closed what release 1.1 set out to do with the views: both comparisons with flat timing pass in
+every corner and mode, the tiles' views within 0.2 ps (the 15 fF limit on the tiles' outputs, the third
+attempt, ended the 11.6 ps of optimism at FF), the top's within 0.1 ps. The physical ECO closed the hold
+misses (+5.3 ps at FF). Its setup miss came from the ECO's own timing: the swap pass read +12.0 ps where
+sign-off read -11.3 ps, since its sessions timed the strip's clock leaves without their wires and
+counted the port budgets from a reference register chosen before routing (runs/23_eco_timing.rst).
 
-Run 33 continued run 32's routed top with the physical ECO on (`ECO_PHYSICAL=1`, a continuation, not
-a release): 425 hold buffers and resized cells, 850 nets routed again incrementally to no marker, then
-108 threshold-voltage swaps. Sign-off of that top, run alone into a folder of its own, passed slack in
-both modes at every corner, hold at FF +5.0 ps and setup at SS +3.3 ps (runs/22_release_1_1.rst). Its
-verdict was FAIL on two items of the hierarchy and the record: levels (no run of the tile in that
-folder) and record (its figures against the record of the release commit, which holds run 27's). Its
-power figure, 8.7 mW against 25.6 mW in run 32, was not traced.
+The flow after `e6bd720` mends both. On the routed tops of runs 32 and 34 its ECO gives sign-off setup
+at SS +12.2 and +10.7 ps and hold at FF +7.6 and +10.2 ps (runs 37 and 38, continuations on a build's
+routed database, not releases). Run 38's top passed every sign-off check but the record, which that side
+run compared with run 32's figures (cell area 3,562.5 against 3,471.4 um2, and hold); the lock was not
+applicable (no lock beside that clone), and the hierarchy check read run 34's tile sign-off placed
+beside it. Flat timing passed (setup at SS +9.1 ps, hold at FF +6.3 ps), and the Vt mix is RVT 82.4%,
+LVT 15.9%, SLVT 1.6% of 24,201 cells. No `make signoff` of that flow has been run: it is the next step,
+and at 3 h 36 min it did not fit in the time left after run 34.
 
 Open points:
 
-- The top's hold at FF (-22.7 ps, 69 endpoints) in release 1.1. Run 33 shows the physical ECO closing it (+5.0 ps, setup at SS +3.3 ps) on the same routed
-  database; a `make signoff` from a clean checkout with `ECO_PHYSICAL=1` has not been run. Its 425 hold
-  buffers are HB4xp67 cells, which the other stages bar (`*xp*`), since the fill stage's session where
-  the ECO runs does not apply the flow's cell list.
-- The tiles' views read up to 11.6 ps (FF) and 4.7 ps (TT) more setup slack than flat timing at 59
-  outputs of the tiles, on the top's longest nets, so `model-vs-flat` fails in release 1.1. The top's
-  delay calculator takes a view's arc at its net's effective capacitance, while the tile's wire to the
-  pin carries the whole load. After two attempts on the views (the tables, then the pin capacitances) a
-  third puts a 15 fF `max_capacitance` on the tiles' outputs, under which run 27's top read at most
-  0.6 ps; it came after the release and has not been through `make signoff`. Setup at FF keeps over
-  150 ps of slack, and at SS these outputs are within 0.3 ps.
-- The margins fell against release 1.0: top setup at SS from +6.2 to +4.5 ps and flat setup from +5.3
-  to +2.8 ps, since the top now closes on views that are pessimistic by about 7 ps into the tiles.
+- Release 1.1 at the top: a `make signoff` of the current commit, then `signoff run --release` on both
+  levels.
+- Hold inside the result FIFO needs about 90 ps of data delay at FF on its shift paths, since each entry's
+  clock passes its clock gate (98.7 ps at FF) and comes 90 ps after the launching register's; the flow
+  repairs it only on the routed RC, in the ECO.
 - Two mutants survive at the top; neither shows at a port (`doc/verification.rst`).
 - The channel check counts the library's hold buffers (`HB`) with the buffers that the plan admits in a
-  channel.
+  channel; since `e7a07bd` the ECO no longer uses them.
 
 ## Release 1.1
 
-Release 1.1 is commit `d352b88`, built by run 32 (runs/22_release_1_1.rst). Its `make signoff` ran from
-a clean clone of that commit under `env -i` with an empty home and the specification's lock beside the
-clone, with 14 threads on the 15-core machine, from 07:25 to 10:38 UTC (11,542 s, 3 h 12 min), in one pass, and
-ended `signoff: 20 passed, 3 failed`. `signoff run --release` then ran on its build:
+Release 1.1's builds so far are runs 32 and 34 above (runs/22_release_1_1.rst, runs/23_eco_timing.rst).
+Run 32's `make signoff` of `d352b88` ran from 07:25 to 10:38 UTC (11,542 s), run 34's of `e7a07bd` from
+11:23 to 14:58 UTC (12,952 s), both at 14 threads on the 15-core machine. Run 32 was followed by
+`signoff run --release` on each level; run 34 was not, since its plain verdict already failed at the top.
 
-| level | plain run (in `make signoff`) | `--release` |
-|---|---|---|
-| `iso_tile` | SIGNOFF PASS (27 passed, lock passed) | SIGNOFF PASS (28 passed, 441 s) |
-| `hallstatt_iso` | SIGNOFF FAIL (28 passed, lock passed; slack: hold at FF -22.7 ps) | SIGNOFF FAIL (29 passed; slack, 1,729 s) |
+| level | run 32, plain | run 32, `--release` | run 34, plain |
+|---|---|---|---|
+| `iso_tile` | SIGNOFF PASS (27 passed, lock passed) | SIGNOFF PASS (28 passed, 441 s) | SIGNOFF PASS (27 passed, lock passed) |
+| `hallstatt_iso` | SIGNOFF FAIL (28 passed, lock passed; slack: hold at FF) | SIGNOFF FAIL (29 passed; slack, 1,729 s) | SIGNOFF FAIL (28 passed, lock passed; slack: setup at SS, pending row) |
 
-The three failed steps are the top's sign-off and flat timing, both on the hold misses above, and the
-tiles' views against flat timing (59 pins, below). Every other project check passed, the deliberate
-faults of each check among them (the views with checks 20 ps low failed both comparisons).
-`make handoff` wrote every view listed below, and `scripts/check_views.sh` read them back and passed.
+In run 34 every project step passed but the top's sign-off and flat timing, the deliberate faults of
+each check among them. `make handoff` wrote every view listed below, and `scripts/check_views.sh` read
+them back and passed.
 
-The views against flat timing in release 1.1, as the two checks read them (doc/integration.rst, "The
-views against flat timing"):
+The views against flat timing in run 34, as the two checks read them (doc/integration.rst, "The views
+against flat timing"):
 
 | views | compared | worst optimism | pessimism over the 20 worst, setup at SS | pessimism over the 20 worst, hold at FF |
 |---|---|---|---|---|
-| `iso_tile` (top on the tiles' views) | 2,628 pins a run in `func`, 93 in `shift` | +11.6 ps at FF and +4.7 ps at TT (setup out of the tiles, 59 pins); within 1.0 ps in every other run | 7.2 to 7.5 ps in, up to 6.2 ps out | 1.0 to 3.4 ps in, 0.7 to 1.9 ps out |
-| `hallstatt_iso` (the chip on the top's views) | 325 ports a run in `func`, 274 in `shift` | none (-0.0 ps at worst) | 0.2 to 2.1 ps in, 0.1 ps out | 0.2 to 14.4 ps in (median 0.5), 0.1 to 0.2 ps out |
+| `iso_tile` (top on the tiles' views) | 2,628 pins a run in `func`, 93 in `shift` | +0.2 ps (TT and FF setup, `result_sum[10]`); run 32: +11.6 ps | 7.2 to 7.5 ps in, up to 0.6 ps out | 1.8 to 3.4 ps in, 1.2 to 2.0 ps out |
+| `hallstatt_iso` (the chip on the top's views) | 325 ports a run in `func`, 274 in `shift` | +0.1 ps (TT setup in `shift`, `res1_valid`) | 0.2 to 1.5 ps in, up to 0.1 ps out | 0.2 to 10.4 ps in (median 0.4), 0.1 ps out |
 
 ## Release 1.0
 
