@@ -127,6 +127,10 @@ Two faults made the swap pass read 8.6 ps more setup than sign-off, both on the 
 With both (``e6bd720``), the swap pass and sign-off agree within 0.1 ps. Hold at FF came out 8 ps under
 the repair's margin once the new buffers' nets were routed, so the margin is 16 ps.
 
+The same fill stage with ``ECO_PHYSICAL=0`` on run 32's routed top (the renaming, then the swaps alone)
+ran in 50 s and made 133 swaps to +12.61 ps in the swap pass's reading, so the option still runs; its
+hold stays at run 32's -17.3 ps, and it was not signed off.
+
 Run 38: the same ECO on run 34's routed top
 -------------------------------------------
 
@@ -163,3 +167,12 @@ flat timing on the same top passed: setup at SS +9.1 ps, hold at FF +6.3 ps in `
 the flow's mode, insertion at most 530.8 ps, skew 67.5 ps at SS and 52.3 ps at FF. The tiles' views
 against it passed in all twelve runs (+0.2 ps at worst). The Vt mix is RVT 82.4%, LVT 15.9%, SLVT 1.6%
 of 24,201 cells. The top's own views, the hand-off and the scan simulation were not run on it.
+
+Run 33's power, traced
+----------------------
+
+Run 33's sign-off of the top alone read 8.7 mW, against run 32's 25.6 mW (runs/22_release_1_1.rst).
+Its power check noted that the power of ``iso_tile`` was only what Liberty and ``power.macro_mw`` state,
+while run 34's notes that each ``iso_tile`` counts with the 1.408 mW of its own run: with no tile run in
+its folder, run 33 counted the twelve tiles' 16.9 mW as nothing. Run 38 had the tile's run beside it and
+read 25.67 mW.
