@@ -746,7 +746,8 @@ checkout, are run 32 (``d352b88``, runs/22_release_1_1.rst) and run 34 (``e7a07b
 runs/23_eco_timing.rst). ``iso_tile`` is signed off in both (SIGNOFF PASS, and in run 32 also with the
 release bars). ``hallstatt_iso`` is not: run 32 misses hold at FF by 22.7 ps at 69 shift paths inside
 the result FIFO; run 34, with the physical ECO, passes hold (+5.3 ps at FF) and misses setup at SS by
-11.3 ps at 23 endpoints behind ``tower_valid`` (flat timing -8.2 ps at 15), where its ECO's own timing
+11.3 ps at 23 endpoints, the worst from ``tower_valid`` into the strip (flat timing -8.2 ps at 15
+``strip_data`` registers), where its ECO's own timing
 read +12.0 ps. In run 34 flat insertion is at most 531.3 ps at SS, with skew 68.3 ps at SS and 51.5 ps
 at FF over all 34,345 flops.
 

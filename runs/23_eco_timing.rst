@@ -60,8 +60,9 @@ the specification's lock beside the clone, 11:23:02 to 14:58:54 UTC (12,952 s, 3
 
 The lock check passed at both levels. The hold misses are gone (hold at FF +5.3 ps, TT +17.9 ps, SS
 +28.2 ps, in both modes), and the pending row written for them therefore fails too. Setup at SS misses
-by 11.3 ps at 23 endpoints, the strip's registers behind ``tower_valid``, where the swap pass had read
-+12.0 ps. Flat timing gives the same picture: setup at SS -8.2 ps at 15 endpoints, hold at FF +5.3 ps,
+by 11.3 ps at 23 endpoints; the report lists the worst five, all from ``tower_valid`` into the strip's
+data registers, where the swap pass had read +12.0 ps. Flat timing gives the same picture: setup at SS
+-8.2 ps at 15 endpoints, every one of them a ``strip_data`` register, hold at FF +5.3 ps,
 insertion at most 531.3 ps, skew 68.3 ps at SS and 51.5 ps at FF. The run was not repeated with
 ``--release``, since its plain verdict already fails.
 
@@ -111,7 +112,7 @@ threads, then the final stages and sign-off's ``timing`` group alone.
 Every incremental route ended with no marker. Run 35 also showed that the flow's cell list holds the
 ECO to ``BUFx2`` and its kin where run 33 had used ``HB4xp67``.
 
-Two faults made the swap pass read 8.6 ps more setup than sign-off, both on the paths from
+In run 35 two faults made the swap pass read 8.6 ps more setup than sign-off, both on the paths from
 ``tower_valid`` into the strip:
 
 1. The clock tree stage names each leaf buffer after its net. The ECO's sessions read a SPEF whose

@@ -59,7 +59,7 @@ clone with the lock beside it, and in both the tile gives **SIGNOFF PASS** and t
 | run | commit | top's misses | project steps |
 |---|---|---|---|
 | 32 | `d352b88` | hold at FF -22.7 ps at 69 shift paths in the result FIFO (physical ECO off) | 20 passed, 3 failed |
-| 34 | `e7a07bd` | setup at SS -11.3 ps at 23 endpoints behind `tower_valid`, and the pending row for run 32's hold misses, which nothing fails under any more | 21 passed, 2 failed |
+| 34 | `e7a07bd` | setup at SS -11.3 ps at 23 endpoints, the worst five from `tower_valid` into the strip's data registers, and the pending row for run 32's hold misses, which nothing fails under any more | 21 passed, 2 failed |
 
 Run 34 closed what release 1.1 set out to do with the views: both comparisons with flat timing pass in
 every corner and mode, the tiles' views within 0.2 ps (the 15 fF limit on the tiles' outputs, the third
