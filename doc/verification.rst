@@ -228,15 +228,17 @@ These cover what sign-off does not measure, and each was seen to fail on a delib
      - SLVT at most 25% and RVT at least 30% of a level's functional cells
      - a copy with cells swapped to SLVT
    * - ``scripts/model_vs_flat.sh``
-     - the 20 worst paths into and out of the tiles at SS and FF, on the tile's views and flat, with
-       each path's gap split by stage (a table; it fails only when it cannot run)
-     - a missing top SPEF, a truncated top SPEF
+     - every signal pin of every tile, setup and hold at SS, TT and FF in ``func`` and ``shift``, on the
+       tile's views and flat; fails where a view reads more slack than flat timing by over 1.0 ps, and
+       reports the pessimism over the 20 worst pins each way, split by cause
+     - a missing top SPEF, a truncated top SPEF, views with every check 20 ps low
    * - ``scripts/top_model_vs_flat.sh``
-     - the 20 worst ports of ``hallstatt_iso`` in each direction, setup at SS and hold at FF, on the
-       block's hand-off views in a one-instance wrapper and flat, with each port's gap split by cause (a
-       table; it fails only when it cannot run). It shares its sessions and procedures with
-       ``scripts/model_vs_flat.sh`` (``scripts/model_common.sh`` and ``.tcl``)
-     - an SS view truncated to 3,000 lines
+     - every port of ``hallstatt_iso``, setup and hold at SS, TT and FF in ``func`` and ``shift``, on the
+       block's hand-off views in a one-instance wrapper and flat; fails where a view reads more slack
+       than flat timing by over 1.0 ps, and reports the pessimism over the 20 worst ports each way, split
+       by cause. It shares its sessions and procedures with ``scripts/model_vs_flat.sh``
+       (``scripts/model_common.sh`` and ``.tcl``)
+     - an SS view truncated to 3,000 lines, views with every check 20 ps low
    * - ``scripts/check_views.sh``
      - every hand-off view read into OpenROAD: LEF and Liberty, both netlists linked, SPEF annotation,
        SDC read without a warning, GDS cells and outline, corner order of the models
