@@ -487,12 +487,12 @@ slew tables interpolate within 0.05 ps), rounded up. Over the 20 worst pins each
 give the views' pessimism and its causes. ``make signoff`` runs both, and each also runs on views whose
 checks are lowered by 20 ps, which must fail.
 
-In run 34 (the ``make signoff`` of ``e7a07bd``), the comparison at every pin and port timed on both
-sides reads as follows. Optimism is the view's slack less the flat slack, at its worst over every
-compared pin; pessimism is the flat slack less the view's over the 20 worst pins each way (most, median,
-least). Both checks passed.
+In run 39 (the ``make signoff`` of ``940c056``, release 1.1), the comparison at every pin and port
+timed on both sides reads as follows. Optimism is the view's slack less the flat slack, at its worst over
+every compared pin; pessimism is the flat slack less the view's over the 20 worst pins each way (most,
+median, least). Both checks passed.
 
-.. list-table:: The tiles' views against flat timing, run 34 (ps)
+.. list-table:: The tiles' views against flat timing, run 39 (ps)
    :header-rows: 1
    :widths: 14 10 22 27 27
 
@@ -519,12 +519,12 @@ least). Both checks passed.
    * - SS hold, func
      - 2,628
      - -0.5 at ``u_tile_0/load_valid``
-     - 6.4, 4.2, 1.9
+     - 6.3, 4.2, 1.9
      - 7.1, 3.4, 2.4
    * - TT hold, func
      - 2,628
      - -0.3 at ``u_tile_0/load_valid``
-     - 4.6, 3.1, 2.2
+     - 4.5, 3.1, 2.2
      - 2.4, 2.1, 1.8
    * - FF hold, func
      - 2,628
@@ -546,7 +546,7 @@ delay calculator takes a view's arc at its net's effective capacitance, while th
 pin carries the whole load (runs/21_view_tables.rst). On run 27's top, outputs on nets up to 15 fF had
 stayed within 0.6 ps, so the tiles' outputs carry 15 fF as their ``max_capacitance`` (``ebbcb19``). The
 top's repair then keeps every tile output under it (the worst is ``u_tile_10/result_sum[4]`` at 10.6 fF
-in run 34), and no output reads more than 0.2 ps too much. A chip that uses the tile's view elsewhere
+in run 39, 10.6 fF at FF), and no output reads more than 0.2 ps too much. A chip that uses the tile's view elsewhere
 must hold the same limit.
 
 The top's sign-off slack into the tiles is below the flat slack on the same paths: at SS in ``func`` by
@@ -555,7 +555,7 @@ tile's pin, which the view takes on the lower bound of the clock pin's capacitan
 the rest to the tile's own part of the path, the view's check against the tile timed alone at the top's
 slews and derates.
 
-.. list-table:: The top's views against flat timing, run 34 (ps)
+.. list-table:: The top's views against flat timing, run 39 (ps)
    :header-rows: 1
    :widths: 14 10 22 27 27
 
@@ -567,37 +567,37 @@ slews and derates.
    * - SS setup, func
      - 325
      - -0.0 at ``res1_valid``
-     - 1.5, 0.2, 0.2
+     - 0.7, 0.2, 0.2
      - 0.1, 0.1, 0.0
    * - TT setup, func
      - 325
      - +0.0 at ``res1_valid``
-     - 1.5, 0.2, 0.1
+     - 0.8, 0.2, 0.1
      - 0.1, 0.1, -0.0
    * - FF setup, func
      - 325
-     - -0.1 at ``res1_valid``
-     - 1.7, 0.2, 0.1
-     - 0.1, 0.1, 0.1
+     - -0.0 at ``res1_valid``
+     - 0.9, 0.2, 0.2
+     - 0.1, 0.1, 0.0
    * - SS hold, func
      - 325
-     - -0.0 at ``scan_in[0]``
-     - 27.1, 0.8, 0.4
-     - 0.2, 0.2, 0.2
+     - -0.1 at ``scan_in[0]``
+     - 25.9, 1.8, 0.3
+     - 0.2, 0.1, 0.1
    * - TT hold, func
      - 325
-     - +0.0 at ``res1_valid``
-     - 16.4, 0.6, 0.3
-     - 0.1, 0.1, 0.1
+     - -0.0 at ``res1_valid``
+     - 15.6, 1.3, 0.2
+     - 0.2, 0.1, 0.1
    * - FF hold, func
      - 325
-     - -0.0 at ``res1_valid``
-     - 10.4, 0.4, 0.2
-     - 0.1, 0.1, 0.1
+     - +0.0 at ``res1_valid``
+     - 10.3, 0.9, 0.2
+     - 0.1, 0.0, 0.0
    * - ``shift``, six runs
      - 274 each
      - +0.1 at most
-     - up to 27.1
+     - up to 25.9
      - up to 0.2
 
 The eight ``scan_out`` ports are timed on the view only in ``func``, where the block holds them at 0, and
@@ -741,21 +741,16 @@ the block's power mesh, so the chip routes no signal across the block.
 Status
 ------
 
-Release 1.1 is not signed off at the top. Its two builds, each one ``make signoff`` from a clean
-checkout, are run 32 (``d352b88``, runs/22_release_1_1.rst) and run 34 (``e7a07bd``,
-runs/23_eco_timing.rst). ``iso_tile`` is signed off in both (SIGNOFF PASS, and in run 32 also with the
-release bars). ``hallstatt_iso`` is not: run 32 misses hold at FF by 22.7 ps at 69 shift paths inside
-the result FIFO; run 34, with the physical ECO, passes hold (+5.3 ps at FF) and misses setup at SS by
-11.3 ps at 23 endpoints, the worst from ``tower_valid`` into the strip (flat timing -8.2 ps at 15
-``strip_data`` registers), where its ECO's own timing
-read +12.0 ps. In run 34 flat insertion is at most 531.3 ps at SS, with skew 68.3 ps at SS and 51.5 ps
-at FF over all 34,345 flops.
+Release 1.1 is commit ``940c056``, built by run 39 (runs/24_release_1_1_signoff.rst), one ``make
+signoff`` from a clean checkout with the specification's lock beside it. Both levels are signed off:
+SIGNOFF PASS for ``iso_tile`` and ``hallstatt_iso`` in that run and again with ``signoff run --release``,
+the lock check passing at both. The top's sign-off reads setup at SS +10.7 ps and hold at FF +10.2 ps in
+both modes; flat timing reads +9.1 and +6.3 ps. Flat insertion is at most 530.8 ps at SS, with skew
+67.5 ps at SS and 52.3 ps at FF over all 34,345 flops.
 
-The flow after ``e6bd720`` times the ECO as sign-off does. On run 34's routed top (run 38, a
-continuation, not a release) its ECO gives sign-off setup at SS +10.7 ps and hold at FF +10.2 ps in
-both modes. No ``make signoff`` of that flow has been run.
-
-Both levels' views in run 34 read no more slack than flat timing beyond the 1.0 ps tolerance at any pin
+Both levels' views in run 39 read no more slack than flat timing beyond the 1.0 ps tolerance at any pin
 or port, in any corner or mode (0.2 ps at worst into and out of the tiles, 0.1 ps at the top's ports).
-The tables above are from that run. Release 1.0 (commit ``96b34f3``, run 27) stays buildable from its
-commit; its views were optimistic at every port.
+The tables above are from that run. The earlier builds of release 1.1, runs 32 (``d352b88``) and 34
+(``e7a07bd``), failed at the top on hold at FF and on setup at SS (runs/22_release_1_1.rst,
+runs/23_eco_timing.rst). Release 1.0 (commit ``96b34f3``, run 27) stays buildable from its commit; its
+views were optimistic at every port.

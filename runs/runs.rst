@@ -461,3 +461,16 @@ the figure was not taken at that stage.
      - die 81,519
      - 11,157 own cells
      - ``23_eco_timing.rst``
+   * - 39
+     - both, ``make signoff`` from a clean checkout of ``940c056`` in one pass (2 h 57 min), the lock beside
+       the clone; 14 threads; then ``signoff run --release`` on each level; release 1.1
+     - SIGNOFF PASS at both levels, plain and with ``--release``; 23 of 23 project steps pass; both view
+       comparisons pass (0.2 ps at worst at the tiles, 0.1 ps at the top's ports)
+     - +10.7 ps (top, SS); flat +9.1 ps
+     - 0.0 ps
+     - +10.2 ps (top, FF); flat +6.3 ps
+     - 0
+     - 0 (detailed route and the ECO's incremental route)
+     - die 81,519
+     - 11,157 own cells
+     - ``24_release_1_1_signoff.rst``

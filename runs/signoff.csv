@@ -2,19 +2,19 @@ name,figure,value
 hallstatt_iso,bench_clean_event_cycles,196
 hallstatt_iso,bench_event_cycles,214
 hallstatt_iso,bench_latency_cycles,13
-hallstatt_iso,cell_area_um2,3486.18
+hallstatt_iso,cell_area_um2,3562.51
 hallstatt_iso,clean_event_cycles,196
 hallstatt_iso,core_area_um2,81453.9
 hallstatt_iso,die_area_um2,81518.8
 hallstatt_iso,excepted_endpoints,0
 hallstatt_iso,exceptions,2
-hallstatt_iso,hold_slack_ns,0.005318
+hallstatt_iso,hold_slack_ns,0.010193
 hallstatt_iso,period_ns,0.892
-hallstatt_iso,power_mw,25.6178
-hallstatt_iso,setup_slack_ns,-0.011299
+hallstatt_iso,power_mw,25.669
+hallstatt_iso,setup_slack_ns,0.010743
 hallstatt_iso,synth_cells,11840
 hallstatt_iso,timed_endpoints,19326
-hallstatt_iso,wire_length_um,409557
+hallstatt_iso,wire_length_um,411432
 iso_tile,bench_clean_event_cycles,196
 iso_tile,bench_event_cycles,214
 iso_tile,bench_latency_cycles,13

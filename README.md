@@ -10,107 +10,106 @@ instances of the tile `iso_tile` and the top `hallstatt_iso`.
 
 ![routed top](doc/images/hallstatt_iso_route.png)
 
-The routed top, run 34 (240.2 by 339.4 um): twelve tiles in three columns and four rows, the spine
+The routed top, run 39 (240.2 by 339.4 um): twelve tiles in three columns and four rows, the spine
 across the middle and the strip along the north edge. The load buses run down the columns on M7 over
 the three northern tile rows (pink), one gcell column each, with their repeaters in the row channels
 and on the spine. Picture from `flow/hallstatt_iso/save_image.tcl`, as `make top-image` draws it.
 
 ## Targets and measured results
 
-Figures are from run 34, the `make signoff` of commit `e7a07bd` (runs/23_eco_timing.rst), unless the
-row names another run. The tile is the same as in releases 1.0 and 1.1 (runs 27 and 32), item for item.
-Run 34 is not signed off at the top (below); run 38, the current flow's ECO on run 34's routed top,
-gives the figures in the last column where it measured them (a blank cell there was not measured).
+Figures are from run 39, the `make signoff` of commit `940c056` that is release 1.1
+(runs/24_release_1_1_signoff.rst), unless the row names another run. The tile's sign-off figures are
+those of release 1.0 (run 27), item for item.
 
-| target | limit | tile | top, run 34 | top, run 38 | from |
-|---|---|---|---|---|---|
-| setup, func | 0.892 ns, slack >= 0 | SS +14.9, TT +108.2, FF +153.2 ps | **SS -11.3 ps** (23 endpoints), TT +123.7, FF +188.3 ps | SS +10.7, TT +126.8, FF +186.1 ps | sign-off |
-| hold, func | slack >= 0 | SS +15.8, TT +6.8, FF +5.5 ps | SS +28.2, TT +17.9, FF +5.3 ps | SS +32.5, TT +19.7, FF +10.2 ps | sign-off |
-| setup / hold, shift at 10 ns | slack >= 0 | SS +6.70 ns / FF +5.5 ps | SS +6.41 ns / FF +5.3 ps | SS +6.44 ns / FF +10.2 ps | sign-off |
-| uncertainty, derates | 27 / 8 ps, 5% | sdc passed | sdc passed | | sign-off |
-| mean clock arrival at the registers, the port budgets' reference | | 292.0 ps SS (tile alone) | 496.9 ps SS, 365.9 ps TT, 291.1 ps FF | | sign-off clocks |
-| port skew from the registers' mean | 44.6 ps | 23.9 ps | 23.3 ps SS, 15.9 ps TT, 19.6 ps FF | 23.7 ps SS, 16.1 ps TT, 20.1 ps FF | sign-off |
-| clock slew at TT | 60 ps | 28.8 ps | 29.6 ps | | sign-off |
-| slew, every pin | 320 ps data, 60 ps clock | 237 ps | no pin within 13.1 ps of its limit (worst `u_tile_8/clk_core`, 46.9 of 60 ps) | | sign-off |
-| insertion, chip pin to any flop | <= 595 ps | 292 ps (tile alone) | 531.3 ps flat at SS | 530.8 ps | `scripts/clock_insertion.sh` |
-| skew over all flops | <= 100 ps | 34 ps (tile alone) | 68.3 ps flat at SS, 51.5 ps at FF | 67.5 ps at SS, 52.3 ps at FF | `scripts/clock_insertion.sh` |
-| flat timing, func | slack >= 0 | | **setup -8.2 ps SS** (15 endpoints), hold +5.3 ps FF | setup +9.1 ps SS, hold +6.3 ps FF | `scripts/flat_timing.sh` |
-| views against flat timing | no more slack than flat, 1.0 ps tolerance | +0.2 ps at worst, every run | +0.1 ps at worst, every run | | `scripts/model_vs_flat.sh`, `scripts/top_model_vs_flat.sh` |
-| latency, uncontended | <= 16 cycles | | 13 | | bench workload |
-| event time, uniform | <= 504 cycles | | 214 (clean event 196) | | bench workload |
-| Vt mix | SLVT <= 25%, RVT >= 30% | RVT 78.9%, LVT 19.8%, SLVT 1.3% | RVT 81.7%, LVT 16.7%, SLVT 1.6% (23,154 cells) | RVT 82.4%, LVT 15.9%, SLVT 1.6% (24,201 cells) | `scripts/vt_mix.py` |
-| utilization, tile | 60% | 64.3% routed, 57% placed | | | sign-off; run 8 |
-| tile aspect | near square | 1.00 (69.39 um) | | | |
-| channels | <= 12 um, repeaters only | | 8 um; buffers (hold buffers included) and inverters only, placed and final | | `scripts/check_floorplan.py` |
-| die area | tile <= 4,900 um2, top <= 83,000 um2 | 69.39 x 69.39 um (4,815 um2) | 240.2 x 339.4 um (81,519 um2) | | sign-off goals |
-| static IR drop | tile 1.0%, top 2.0% | 0.22% | 0.54% VDD, 0.87% VSS | 0.87% at worst | sign-off ir |
-| power, workload at TT | | 1.408 mW | 25.62 mW | 25.67 mW | sign-off power |
-| routing layers | tile M1-M6, top M1-M7 | routing passed | routing passed | | sign-off |
-| DRC, LVS | clean | clean, 0 routing violations | clean, 0 routing violations | clean, 0 markers after the ECO's route | sign-off |
-| coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 30 of 30, 20 of 20 | 100%, 29 of 30, 19 of 20 | | sign-off |
-| cells | ceilings 72,000 and 48,000 | 18,096 mapped | 11,157 own cells | | sign-off size |
-| scan | 4 chains a tile, 8 at the top | 4 x 640 to 641 | 8 x 4,291 to 4,292, shift simulation passed | | `tests/scan/run.sh` |
+| target | limit | tile | top | from |
+|---|---|---|---|---|
+| setup, func | 0.892 ns, slack >= 0 | SS +14.9, TT +108.2, FF +153.2 ps | SS +10.7, TT +126.8, FF +186.1 ps | sign-off |
+| hold, func | slack >= 0 | SS +15.8, TT +6.8, FF +5.5 ps | SS +32.5, TT +19.7, FF +10.2 ps | sign-off |
+| setup / hold, shift at 10 ns | slack >= 0 | SS +6.70 ns / FF +5.5 ps | SS +6.44 ns / FF +10.2 ps | sign-off |
+| uncertainty, derates | 27 / 8 ps, 5% | sdc passed | sdc passed | sign-off |
+| mean clock arrival at the registers, the port budgets' reference | | 292.0 ps SS (tile alone) | 497.0 ps SS, 365.9 ps TT, 291.2 ps FF | sign-off clocks |
+| port skew from the registers' mean | 44.6 ps | 23.9 ps | 23.7 ps SS, 16.1 ps TT, 20.1 ps FF | sign-off |
+| clock slew at TT | 60 ps | 28.8 ps | 29.3 ps | sign-off |
+| slew, every pin | 320 ps data, 60 ps clock | 237 ps | no pin within 13.1 ps of its limit (worst `u_tile_8/clk_core`, 46.9 of 60 ps) | sign-off |
+| capacitance at the tiles' outputs | 15 fF, the tile view's limit | | 10.6 fF at worst (`u_tile_10/result_sum[4]`, FF) | sign-off |
+| insertion, chip pin to any flop | <= 595 ps | 292 ps (tile alone) | 530.8 ps flat at SS | `scripts/clock_insertion.sh` |
+| skew over all flops | <= 100 ps | 34 ps (tile alone) | 67.5 ps flat at SS, 52.3 ps at FF | `scripts/clock_insertion.sh` |
+| flat timing, func and shift | slack >= 0 | | setup +9.1 ps SS, hold +6.3 ps FF | `scripts/flat_timing.sh` |
+| views against flat timing | no more slack than flat, 1.0 ps tolerance | +0.2 ps at worst, every run | +0.1 ps at worst, every run | `scripts/model_vs_flat.sh`, `scripts/top_model_vs_flat.sh` |
+| latency, uncontended | <= 16 cycles | | 13 | bench workload |
+| event time, uniform | <= 504 cycles | | 214 (clean event 196) | bench workload |
+| Vt mix | SLVT <= 25%, RVT >= 30% | RVT 78.9%, LVT 19.8%, SLVT 1.3% | RVT 82.4%, LVT 15.9%, SLVT 1.6% (24,201 cells); chip RVT 79.2%, SLVT 1.3% | `scripts/vt_mix.py`, `scripts/vt_insertion_report.sh` |
+| utilization, tile | 60% | 64.3% routed, 57% placed | | sign-off; run 8 |
+| tile aspect | near square | 1.00 (69.39 um) | | |
+| channels | <= 12 um, repeaters only | | 8 um; buffers (hold buffers included) and inverters only, placed and final | `scripts/check_floorplan.py` |
+| die area | tile <= 4,900 um2, top <= 83,000 um2 | 69.39 x 69.39 um (4,815 um2) | 240.2 x 339.4 um (81,519 um2) | sign-off goals |
+| static IR drop | tile 1.0%, top 2.0% | 0.22% | 0.54% VDD, 0.87% VSS | sign-off ir |
+| power, workload at TT | | 1.408 mW | 25.67 mW (the twelve tiles' 16.89 mW included) | sign-off power |
+| routing layers | tile M1-M6, top M1-M7 | routing passed | routing passed | sign-off |
+| DRC, LVS | clean | clean, 0 routing violations | clean, 0 routing violations, 0 markers after the ECO's route | sign-off |
+| coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 30 of 30, 20 of 20 | 100%, 29 of 30, 19 of 20 | sign-off |
+| cells | ceilings 72,000 and 48,000 | 18,096 logic cells (18,330 mapped) | 11,157 own cells (11,840 mapped) | sign-off size |
+| scan | 4 chains a tile, 8 at the top | 4 x 640 to 641 | 8 x 4,291 to 4,295, shift simulation passed | `tests/scan/run.sh` |
 
 ## Status
 
-Release 1.1 is not signed off at the top. Two builds were made, each a `make signoff` from a clean
-clone with the lock beside it, and in both the tile gives **SIGNOFF PASS** and the top **SIGNOFF FAIL**:
-
-| run | commit | top's misses | project steps |
-|---|---|---|---|
-| 32 | `d352b88` | hold at FF -22.7 ps at 69 shift paths in the result FIFO (physical ECO off) | 20 passed, 3 failed |
-| 34 | `e7a07bd` | setup at SS -11.3 ps at 23 endpoints, the worst five from `tower_valid` into the strip's data registers, and the pending row for run 32's hold misses, which nothing fails under any more | 21 passed, 2 failed |
-
-Run 34 closed what release 1.1 set out to do with the views: both comparisons with flat timing pass in
-every corner and mode, the tiles' views within 0.2 ps (the 15 fF limit on the tiles' outputs, the third
-attempt, ended the 11.6 ps of optimism at FF), the top's within 0.1 ps. The physical ECO closed the hold
-misses (+5.3 ps at FF). Its setup miss came from the ECO's own timing: the swap pass read +12.0 ps where
-sign-off read -11.3 ps, since its sessions timed the strip's clock leaves without their wires and
-counted the port budgets from a reference register chosen before routing (runs/23_eco_timing.rst).
-
-The flow after `e6bd720` mends both. On the routed tops of runs 32 and 34 its ECO gives sign-off setup
-at SS +12.2 and +10.7 ps and hold at FF +7.6 and +10.2 ps (runs 37 and 38, continuations on a build's
-routed database, not releases). Run 38's top passed every sign-off check but the record, which that side
-run compared with run 32's figures (cell area 3,562.5 against 3,471.4 um2, and hold); the lock was not
-applicable (no lock beside that clone), and the hierarchy check read run 34's tile sign-off placed
-beside it. Flat timing passed (setup at SS +9.1 ps, hold at FF +6.3 ps), and the Vt mix is RVT 82.4%,
-LVT 15.9%, SLVT 1.6% of 24,201 cells. No `make signoff` of that flow has been run: it is the next step,
-and at 3 h 36 min it did not fit in the time left after run 34.
+Release 1.1 is signed off at both levels: **SIGNOFF PASS** for `iso_tile` and `hallstatt_iso` in the
+`make signoff` of `940c056` (run 39), and again with `signoff run --release`. Both views compare with
+flat timing within the 1.0 ps tolerance at every pin and port, corner and mode.
 
 Open points:
 
-- Release 1.1 at the top: a `make signoff` of the current commit, then `signoff run --release` on both
-  levels.
 - Hold inside the result FIFO needs about 90 ps of data delay at FF on its shift paths, since each entry's
   clock passes its clock gate (98.7 ps at FF) and comes 90 ps after the launching register's; the flow
-  repairs it only on the routed RC, in the ECO.
+  repairs it only on the routed RC, in the ECO on the routed database (1,306 cells new or resized in
+  run 39), so a change there costs an incremental route.
 - Two mutants survive at the top; neither shows at a port (`doc/verification.rst`).
 - The channel check counts the library's hold buffers (`HB`) with the buffers that the plan admits in a
   channel; since `e7a07bd` the ECO no longer uses them.
+- The views carry pessimism that a chip team pays: up to 7.5 ps of setup at SS into the tiles (3.7 to
+  3.8 ps of it at the tiles' clock pins) and up to 25.9 ps of hold at SS at the top's handshake
+  inputs (`doc/integration.rst`, "The views against flat timing").
 
 ## Release 1.1
 
-Release 1.1's builds so far are runs 32 and 34 above (runs/22_release_1_1.rst, runs/23_eco_timing.rst).
-Run 32's `make signoff` of `d352b88` ran from 07:25 to 10:38 UTC (11,542 s), run 34's of `e7a07bd` from
-11:23 to 14:58 UTC (12,952 s), both at 14 threads on the 15-core machine. Run 32 was followed by
-`signoff run --release` on each level; run 34 was not, since its plain verdict already failed at the top.
+Release 1.1 is commit `940c056`, built by run 39 (runs/24_release_1_1_signoff.rst). Its `make signoff
+NUM_CORES=14` ran from a clean clone of that commit under `env -i` with an empty home and the
+specification's lock beside the clone, alone on the 15-core machine, from 16:37 to 19:34 UTC
+(10,620 s, 2 h 57 min) in one pass, and ended `signoff: 23 passed, 0 failed`. `signoff run --release`
+then ran on each level from its build, the two side by side:
 
-| level | run 32, plain | run 32, `--release` | run 34, plain |
-|---|---|---|---|
-| `iso_tile` | SIGNOFF PASS (27 passed, lock passed) | SIGNOFF PASS (28 passed, 441 s) | SIGNOFF PASS (27 passed, lock passed) |
-| `hallstatt_iso` | SIGNOFF FAIL (28 passed, lock passed; slack: hold at FF) | SIGNOFF FAIL (29 passed; slack, 1,729 s) | SIGNOFF FAIL (28 passed, lock passed; slack: setup at SS, pending row) |
+| level | plain run (in `make signoff`) | `--release` |
+|---|---|---|
+| `iso_tile` | SIGNOFF PASS (27 passed, lock passed) | SIGNOFF PASS (28 passed, lock and record passed, 447 s) |
+| `hallstatt_iso` | SIGNOFF PASS (29 passed, lock passed) | SIGNOFF PASS (30 passed, lock and record passed, 1,483 s) |
 
-In run 34 every project step passed but the top's sign-off and flat timing, the deliberate faults of
-each check among them. `make handoff` wrote every view listed below, and `scripts/check_views.sh` read
-them back and passed.
+`make handoff` wrote every view listed below, and `scripts/check_views.sh` read them back and passed,
+with sign-off's slacks at every corner in both modes. Against release 1.0 no margin was given away: top
+setup at SS +10.7 ps (1.0: +6.2), hold at FF +10.2 ps (+4.9), flat +9.1 and +6.3 ps (+5.3 and +4.6), the
+tile unchanged (+14.9 and +5.5 ps).
 
-The views against flat timing in run 34, as the two checks read them (doc/integration.rst, "The views
-against flat timing"):
+The views against flat timing in run 39, as the two checks read them (doc/integration.rst, "The views
+against flat timing"); optimism is the view's slack less the flat slack, pessimism the reverse over the
+20 worst pins each way (most to least):
 
-| views | compared | worst optimism | pessimism over the 20 worst, setup at SS | pessimism over the 20 worst, hold at FF |
+| views | compared | worst optimism | pessimism, setup at SS | pessimism, hold at FF |
 |---|---|---|---|---|
-| `iso_tile` (top on the tiles' views) | 2,628 pins a run in `func`, 93 in `shift` | +0.2 ps (TT and FF setup, `result_sum[10]`); run 32: +11.6 ps | 7.2 to 7.5 ps in, up to 0.6 ps out | 1.8 to 3.4 ps in, 1.2 to 2.0 ps out |
-| `hallstatt_iso` (the chip on the top's views) | 325 ports a run in `func`, 274 in `shift` | +0.1 ps (TT setup in `shift`, `res1_valid`) | 0.2 to 1.5 ps in, up to 0.1 ps out | 0.2 to 10.4 ps in (median 0.4), 0.1 ps out |
+| `iso_tile` (top on the tiles' views) | 2,628 pins a run in `func`, 93 in `shift` | +0.2 ps (TT and FF setup, `result_sum[10]`) | 7.2 to 7.5 ps in, up to 0.6 ps out | 1.8 to 3.4 ps in, 1.2 to 2.0 ps out |
+| `hallstatt_iso` (the chip on the top's views) | 325 ports a run in `func`, 274 in `shift` | +0.1 ps (TT setup in `shift`, `res1_valid`) | 0.2 to 0.7 ps in, up to 0.1 ps out | 0.2 to 10.3 ps in (median 0.9), up to 0.1 ps out |
+
+The top's sign-off slack into the tiles is below the flat slack on the same 20 worst paths, by 7.2 to
+7.5 ps at SS in `func`. Each comparison failed, as it must, on views with their checks lowered by 20 ps.
+
+Earlier builds of release 1.1, each a `make signoff` from a clean clone with the lock beside it, failed
+at the top and led to the flow of `940c056`:
+
+| run | commit | top's misses | what mended them |
+|---|---|---|---|
+| 32 | `d352b88` | hold at FF -22.7 ps at 69 shift paths in the result FIFO (physical ECO off) | `e7a07bd`: the physical ECO on, its hold repair held to the flow's dont-use list |
+| 34 | `e7a07bd` | setup at SS -11.3 ps at 23 endpoints behind `tower_valid` (flat -8.2 ps), where the ECO's swap pass had read +12.0 ps | `e6bd720`: the ECO's sessions time the strip's clock leaves with their wires and choose the port budgets' reference on the routed clock; hold margin 16 ps |
+
+Both views already compared within tolerance in run 34: the 15 fF limit on the tiles' outputs, the
+third attempt, ended run 32's 11.6 ps of optimism at FF (runs/23_eco_timing.rst).
 
 ## Release 1.0
 
