@@ -42,10 +42,6 @@ package iso_pkg;
   localparam int RADIUS_BITS = 4;
   localparam int RHO_BITS = 8;
   localparam int ALPHA_BITS = 8;
-  localparam logic [RADIUS_BITS-1:0] RESET_INNER_R2 = 4'd1;
-  localparam logic [RADIUS_BITS-1:0] RESET_OUTER_R2 = 4'd9;
-  localparam logic [RHO_BITS-1:0] RESET_RHO = 8'd0;
-  localparam logic [ALPHA_BITS-1:0] RESET_ALPHA = 8'd32;
 
   // TILE RESULTS
   localparam int TILE_SUM_BITS = 17;                // 45 towers of up to 2046
