@@ -101,6 +101,19 @@ dropped_channel_straps() {
     grep 'hold no M6 strap of VDD' build/signoff_logs/no_straps.log
 }
 
+# A copy of a placed database, broken by the command given, must fail the floorplan check with the line given.
+floorplan_fault() {
+    local level=$1 name=$2 line=$3
+    shift 3
+    "$@" >"build/signoff_logs/$name.log" 2>&1 || return 1
+    if openroad -python -exit scripts/check_floorplan.py "$level" "build/signoff_logs/$name.odb" \
+            "flow/$level/config.mk" >>"build/signoff_logs/$name.log" 2>&1; then
+        echo "the broken copy $name passed the floorplan check"
+        return 1
+    fi
+    grep -E "$line" "build/signoff_logs/$name.log"
+}
+
 # SIGN-OFF COMMAND
 # Each run writes its figures to runs/signoff.csv, for the runs table.
 step tile-signoff signoff_step build/signoff_logs/iso_tile.log run signoff/iso_tile.toml -j "$cores" --record
@@ -132,6 +145,18 @@ step top-floorplan-final openroad -python -exit scripts/check_floorplan.py --fin
     flow/hallstatt_iso/config.mk
 step top-floorplan-fault planted_channel_cell
 step top-floorplan-straps-fault dropped_channel_straps
+step top-floorplan-hold-fault floorplan_fault hallstatt_iso planted_hold 'logic cell planted_channel_hold' \
+    openroad -python -exit tests/faults/plant_channel_cell.py $top/3_place.odb build/signoff_logs/planted_hold.odb \
+    HB1xp67_ASAP7_75t_R planted_channel_hold
+step top-spare-channel-fault floorplan_fault hallstatt_iso planted_spare 'logic cell spare_planted_buffer' \
+    openroad -python -exit tests/faults/plant_channel_cell.py $top/3_place.odb build/signoff_logs/planted_spare.odb \
+    BUFx2_ASAP7_75t_R spare_planted_buffer
+step top-spare-reach-fault floorplan_fault hallstatt_iso dropped_spares 'of a spare cluster, .*planned 25 um' \
+    openroad -python -exit tests/faults/break_spares.py drop $top/3_place.odb build/signoff_logs/dropped_spares.odb
+step top-spare-tie-fault floorplan_fault hallstatt_iso untied_spare 'input A is not on a spare tie' \
+    openroad -python -exit tests/faults/break_spares.py untie $top/3_place.odb build/signoff_logs/untied_spare.odb
+step top-spare-output-fault floorplan_fault hallstatt_iso driving_spare 'drives net planted_spare_output' \
+    openroad -python -exit tests/faults/break_spares.py drive $top/3_place.odb build/signoff_logs/driving_spare.odb
 
 echo
 if [ $failed -ne 0 ]; then

@@ -1,7 +1,7 @@
 """Hold a placed database and the flow settings to the floorplan and scan targets.
 
 Run inside OpenROAD's Python:
-    openroad -python -exit scripts/check_floorplan.py LEVEL DATABASE CONFIG
+    openroad -python -exit scripts/check_floorplan.py [--final] [--used-spares LIST] LEVEL DATABASE CONFIG
 LEVEL is iso_tile or hallstatt_iso. Every failed target prints a FAIL line, and the exit code is 1.
 """
 
@@ -19,6 +19,7 @@ TARGETS = {
         "max_routing_layer": "M6",
         "pin_sides": {"*": "south"},
         "chains": 4,
+        "spare_clusters": 12,
     },
     "hallstatt_iso": {
         "die_um": ((200.0, 280.0), (300.0, 390.0)),
@@ -34,15 +35,22 @@ TARGETS = {
         "chains": 8,
         "tile_segments": 6,
         "row_strap_layer": "M6",
+        "spare_clusters": 14,
+        "spare_pairs": "u_config.*",
     },
 }
 
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
-# The only cells a channel may hold, besides taps and fill: buffers (the library's hold buffers, HB, are
-# delay buffers of a wire, Y = A, as the ECO's hold repair puts on a tile's input net) and inverters.
-REPEATER = re.compile(r"^(BUF|INV|HB)")
+# A channel holds repeaters only, besides taps and fill. A hold buffer (HB) is a delay, not a repeater, and a
+# spare cell is logic whatever its kind.
+REPEATER = re.compile(r"^(BUF|INV)")
+SPARE = re.compile(r"^spare_")
+SPARE_CLUSTER = re.compile(r"^(spare_[a-z]+_\d+)_")
+SPARE_KINDS = {"NAND2x1": 3, "NOR2x1": 3, "INVx1": 2, "AND2x2": 1, "OR2x2": 1, "AOI21x1": 1, "OAI21x1": 1,
+               "AO22x1": 1, "XOR2x1": 1, "BUFx2": 1, "SDFHx1": 1}
+SPARE_REACH_UM = 25.0
 
 failures = []
 
@@ -172,6 +180,28 @@ def check_layers(tech, config_path, targets):
 
 
 # TILES, ORIENTATION AND CHANNELS
+def channels(block, tiles, limit):
+    """The gaps between neighbouring tiles, as (tile, tile, rectangle)."""
+    gaps = []
+    for one in tiles:
+        for other in tiles:
+            a = one.getBBox()
+            b = other.getBBox()
+            overlap_y = min(a.yMax(), b.yMax()) - max(a.yMin(), b.yMin())
+            overlap_x = min(a.xMax(), b.xMax()) - max(a.xMin(), b.xMin())
+            if overlap_y > 0 and b.xMin() >= a.xMax():
+                gap = b.xMin() - a.xMax()
+                if gap <= 3 * limit and not any(t.xMin() >= a.xMax() and t.xMax() <= b.xMin() and
+                                                 min(t.yMax(), a.yMax()) - max(t.yMin(), a.yMin()) > 0
+                                                 for t in (x.getBBox() for x in tiles)):
+                    gaps.append((one, other, odb.Rect(a.xMax(), max(a.yMin(), b.yMin()), b.xMin(), min(a.yMax(), b.yMax()))))
+            if overlap_x > 0 and b.yMin() >= a.yMax():
+                gap = b.yMin() - a.yMax()
+                if gap <= limit:
+                    gaps.append((one, other, odb.Rect(max(a.xMin(), b.xMin()), a.yMax(), min(a.xMax(), b.xMax()), b.yMin())))
+    return gaps
+
+
 def check_tiles(block, targets):
     tiles = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     if len(tiles) != targets["tiles"]:
@@ -191,23 +221,7 @@ def check_tiles(block, targets):
     passed(f"{len(tiles)} tiles, north group R0, south group MX")
 
     limit = targets["channel_um"] * block.getDbUnitsPerMicron()
-    gaps = []
-    for one in tiles:
-        for other in tiles:
-            a = one.getBBox()
-            b = other.getBBox()
-            overlap_y = min(a.yMax(), b.yMax()) - max(a.yMin(), b.yMin())
-            overlap_x = min(a.xMax(), b.xMax()) - max(a.xMin(), b.xMin())
-            if overlap_y > 0 and b.xMin() >= a.xMax():
-                gap = b.xMin() - a.xMax()
-                if gap <= 3 * limit and not any(t.xMin() >= a.xMax() and t.xMax() <= b.xMin() and
-                                                 min(t.yMax(), a.yMax()) - max(t.yMin(), a.yMin()) > 0
-                                                 for t in (x.getBBox() for x in tiles)):
-                    gaps.append((one, other, odb.Rect(a.xMax(), max(a.yMin(), b.yMin()), b.xMin(), min(a.yMax(), b.yMax()))))
-            if overlap_x > 0 and b.yMin() >= a.yMax():
-                gap = b.yMin() - a.yMax()
-                if gap <= limit:
-                    gaps.append((one, other, odb.Rect(max(a.xMin(), b.xMin()), a.yMax(), min(a.xMax(), b.xMax()), b.yMin())))
+    gaps = channels(block, tiles, limit)
     cells = [inst for inst in block.getInsts() if inst.isPlaced() and not inst.getMaster().isBlock()]
     for one, other, channel in gaps:
         width = min(channel.dx(), channel.dy())
@@ -219,7 +233,7 @@ def check_tiles(block, targets):
             if box.xMax() <= channel.xMin() or box.xMin() >= channel.xMax() or \
                     box.yMax() <= channel.yMin() or box.yMin() >= channel.yMax():
                 continue
-            if REPEATER.match(inst.getMaster().getName()):
+            if REPEATER.match(inst.getMaster().getName()) and not SPARE.match(inst.getName()):
                 repeaters += 1
             elif not is_physical(inst):
                 fail(f"logic cell {inst.getName()} ({inst.getMaster().getName()}) lies in the channel between "
@@ -253,6 +267,112 @@ def check_row_supplies(block, targets):
             if not any(box.yMin() >= low and box.yMax() <= high for box in boxes):
                 fail(f"rows from {um(block, low):.2f} to {um(block, high):.2f} um hold no {layer.getName()} strap of {name}")
     passed(f"{len(bands)} bands of rows, each with {layer.getName()} straps of VDD and VSS")
+
+
+# SPARE CELLS
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def is_tie(inst):
+    return inst.getMaster().getName().startswith("TIE")
+
+
+def check_spare_wiring(inst, used):
+    """A spare gate in the base has its inputs on its cluster's ties and its output open."""
+    name = inst.getName()
+    register = inst.getMaster().findMTerm("CLK") is not None
+    if name in used:
+        return
+    if not register and not inst.isDoNotTouch():
+        fail(f"spare {name} is not dont_touch")
+    for iterm in inst.getITerms():
+        if iterm.isSpecial() or iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        pin = iterm.getMTerm().getName()
+        net = iterm.getNet()
+        if register and pin != "D":
+            if net is None:
+                fail(f"spare register {name} has {pin} open")
+            continue
+        if iterm.isOutputSignal():
+            if net is not None and (len(net.getITerms()) > 1 or len(net.getBTerms()) > 0):
+                fail(f"spare {name} drives net {net.getName()}")
+            continue
+        drivers = [] if net is None else [other.getInst() for other in net.getITerms() if other.isOutputSignal()]
+        if not drivers or not all(is_tie(driver) and SPARE.match(driver.getName()) for driver in drivers):
+            fail(f"spare {name} input {pin} is not on a spare tie")
+
+
+def check_spares(block, targets, used):
+    dbu = block.getDbUnitsPerMicron()
+    clusters = {}
+    for inst in block.getInsts():
+        found = SPARE_CLUSTER.match(inst.getName())
+        if found and not is_tie(inst):
+            clusters.setdefault(found.group(1), []).append(inst)
+        elif SPARE.match(inst.getName()) and not is_tie(inst):
+            fail(f"spare {inst.getName()} belongs to no cluster")
+    if len(clusters) < targets["spare_clusters"]:
+        fail(f"{len(clusters)} spare clusters, planned {targets['spare_clusters']}")
+    for name, members in sorted(clusters.items()):
+        kinds = {}
+        for inst in members:
+            kind = inst.getMaster().getName().replace("_ASAP7_75t_R", "")
+            kinds[kind] = kinds.get(kind, 0) + 1
+        if kinds != SPARE_KINDS:
+            fail(f"spare cluster {name} holds {kinds}, planned {SPARE_KINDS}")
+        for inst in members:
+            check_spare_wiring(inst, used)
+    if not clusters:
+        return
+    centres = {name: (sum(centre(inst)[0] for inst in members) / len(members),
+                      sum(centre(inst)[1] for inst in members) / len(members))
+               for name, members in clusters.items()}
+
+    # REACH
+    # Every cell but fill, taps, ties, spares and the channels' repeaters has a cluster within reach.
+    tiles = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    gaps = [gap for _, _, gap in channels(block, tiles, targets["channel_um"] * dbu)] if "channel_um" in targets else []
+    worst = (0.0, None, None)
+    cells = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or is_physical(inst) or SPARE.match(inst.getName()) or not inst.isPlaced():
+            continue
+        x, y = centre(inst)
+        if any(gap.xMin() <= x <= gap.xMax() and gap.yMin() <= y <= gap.yMax() for gap in gaps):
+            continue
+        cells += 1
+        distance, nearest = min((((x - cx) ** 2 + (y - cy) ** 2) ** 0.5, name) for name, (cx, cy) in centres.items())
+        if distance > worst[0]:
+            worst = (distance, inst.getName(), nearest)
+    distance_um = worst[0] / dbu
+    text = f"{cells} cells within {distance_um:.1f} um of a spare cluster, worst {worst[1]} ({worst[2]})"
+    if distance_um > SPARE_REACH_UM:
+        fail(text + f", planned {SPARE_REACH_UM:.0f} um")
+    else:
+        passed(text)
+
+    # PAIRS
+    # Each register that the pattern names has two clusters within reach.
+    if "spare_pairs" in targets:
+        registers = [inst for inst in block.getInsts() if matches(inst.getName(), targets["spare_pairs"]) and
+                     inst.getMaster().findMTerm("CLK") is not None]
+        if not registers:
+            fail(f"no registers match {targets['spare_pairs']}")
+        second = 0.0
+        for inst in registers:
+            x, y = centre(inst)
+            distances = sorted(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres.values())
+            second = max(second, distances[1] / dbu)
+        text = f"{len(registers)} registers {targets['spare_pairs']} with two spare clusters within {second:.1f} um"
+        if second > SPARE_REACH_UM:
+            fail(text + f", planned {SPARE_REACH_UM:.0f} um")
+        else:
+            passed(text)
+    passed(f"{len(clusters)} spare clusters of {sum(SPARE_KINDS.values())} cells")
 
 
 # SCAN CHAINS
@@ -342,8 +462,14 @@ def check_chains(block, targets):
 def main():
     final = "--final" in sys.argv[1:]
     arguments = [argument for argument in sys.argv[1:] if argument != "--final"]
+    used = set()
+    if "--used-spares" in arguments:
+        index = arguments.index("--used-spares")
+        with open(arguments[index + 1]) as listing:
+            used = {line.split()[0] for line in listing if line.strip() and not line.startswith("#")}
+        del arguments[index:index + 2]
     if len(arguments) != 3 or arguments[0] not in TARGETS:
-        print("usage: check_floorplan.py [--final] LEVEL DATABASE CONFIG")
+        print("usage: check_floorplan.py [--final] [--used-spares LIST] LEVEL DATABASE CONFIG")
         sys.exit(2)
     level, database, config_path = arguments
     targets = TARGETS[level]
@@ -359,6 +485,7 @@ def main():
         check_tiles(block, targets)
     if "row_strap_layer" in targets:
         check_row_supplies(block, targets)
+    check_spares(block, targets, used)
     if final:
         # The tree stage gates the scan outputs and buffers the ports, which the trace does not follow;
         # the chains are traced on the placed database and flushed through the final netlists.

@@ -70,6 +70,18 @@ openroad -python -exit tests/faults/move_pin.py "$tile_placed" build/ci/moved_pi
 step tile-floorplan-fault expect_failure openroad -python -exit scripts/check_floorplan.py iso_tile build/ci/moved_pin.odb \
     flow/iso_tile/config.mk
 
+# A copy of the placed tile with its spares broken must fail the floorplan check with the line given.
+spare_fault() {
+    local fault=$1 line=$2 log=build/ci/spares_$1.log
+    openroad -python -exit tests/faults/break_spares.py "$fault" "$tile_placed" "build/ci/spares_$fault.odb" >"$log" 2>&1 ||
+        return 1
+    ! openroad -python -exit scripts/check_floorplan.py iso_tile "build/ci/spares_$fault.odb" flow/iso_tile/config.mk \
+        >>"$log" 2>&1 && grep -E "$line" "$log"
+}
+step tile-spare-tie-fault spare_fault untie 'input A is not on a spare tie'
+step tile-spare-output-fault spare_fault drive 'drives net planted_spare_output'
+step tile-spare-cluster-fault spare_fault drop 'spare clusters, planned 12'
+
 # EARLY SIGN-OFF
 step tile-early signoff_step build/ci/tile_early.log run signoff/iso_tile.toml --early "$tile_placed" -j "$cores"
 step tile-views make -j3 tile-abstract TILE_ABSTRACT_STAGE=3_place NUM_CORES="$cores"

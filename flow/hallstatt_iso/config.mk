@@ -42,7 +42,7 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/hallstatt_iso/pre_place.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/hallstatt_iso/spares.tcl
 # The load buses' repeaters (doc/plan.rst, Load buses) go in before the first repair.
 export PRE_RESIZE_TCL = $(PROJECT)/flow/hallstatt_iso/repeaters.tcl
 export REPEATER_CELL = BUFx4f_ASAP7_75t_R

@@ -32,7 +32,7 @@ export PDN_TCL = $(PROJECT)/flow/iso_tile/pdn.tcl
 export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/iso_tile/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/iso_tile/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/iso_tile/supplies.tcl
 
 # CLOCK TREE
