@@ -6,19 +6,7 @@
 # cell moves and no wire is routed again (record 08).
 # The swaps are found in a session of their own (eco_swaps.tcl), because the resizer takes the wires of the
 # nets at every cell it swaps (78 nets in run 17), and are then made here on the database as routed.
-# Signal nets with pins to join that have no wires.
-proc eco_unrouted {block} {
-    set count 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-            continue
-        }
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-            incr count
-        }
-    }
-    return $count
-}
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 # NAMES
 # The clock tree stage names each register leaf's buffer after its net (clk_core_top_leaf_N and its net
