@@ -116,6 +116,63 @@ proc leaf_drivers {} {
     return $drivers
 }
 
+# GATE BUFFERS
+# The builder hung 18 of the 20 gates of u_result_fifo_0 on one of its buffers 40 um away (run 39). Their
+# clock input read 110 ps of slew at SS (the other gates 60 ps or less), which lengthened the gates' arc,
+# and the entries were clocked up to 80 ps at FF after the registers that shift into them, so those scan
+# paths took hold buffers at every stage. Gates of one block on one net whose clock input reads more than
+# 80 ps at SS get a buffer of their own at their centre. The buffer also takes the block's other gates
+# within 16 um, so that the block's entries share their clock up to it, and the steps below bring their
+# registers to the target with the others.
+set gate_slew_limit 80.0
+set slow_gates {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set modules [dict create]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+            dict lappend modules [lindex [split [$inst getName] .] 0] $iterm
+        }
+    }
+    dict for {module gates} $modules {
+        set pins [lmap iterm $gates {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+        if {[tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]] <= $gate_slew_limit} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $gates {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        lappend slow_gates [list [$net getName] $module [ord::dbu_to_microns [expr {$sum_x / [llength $gates]}]] \
+            [ord::dbu_to_microns [expr {$sum_y / [llength $gates]}]] $pins]
+    }
+}
+foreach group $slow_gates {
+    lassign $group net module x y pins
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets $net] -load_pins $pins -location [list $x $y] \
+        -buffer_name ${module}_gate_buffer -net_name ${module}_gate_clock
+    set gate_clock [$block findNet [get_full_name [get_nets -of_objects [lindex $pins 0]]]]
+    foreach gate [$block getInsts] {
+        set clock_pin [$gate findITerm CLK]
+        if {![string match ICG* [[$gate getMaster] getName]] || [lindex [split [$gate getName] .] 0] ne $module ||
+            [$clock_pin getNet] eq $gate_clock} {
+            continue
+        }
+        lassign [$clock_pin getAvgXY] found gate_x gate_y
+        if {abs([ord::dbu_to_microns $gate_x] - $x) + abs([ord::dbu_to_microns $gate_y] - $y) <= 16} {
+            $clock_pin disconnect
+            $clock_pin connect $gate_clock
+        }
+    }
+}
+utl::info FLW 9216 "Gate buffers for gates with a slow clock edge: [llength $slow_gates]"
+
 set split 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
