@@ -66,7 +66,10 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 40 -sink_cluster
 export PRE_CTS_TCL = $(PROJECT)/flow/hallstatt_iso/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/hallstatt_iso/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to the routed ECO's own margin (ECO_HOLD_MARGIN) and 2 ps more, the median drop of hold
+# from the global route's parasitics to the routed extraction. At 10 ps, 1,212 endpoints (1,114 of them scan
+# inputs) left global route between 10 and 16 ps, and the routed ECO of run 39 buffered them after routing.
+export HOLD_SLACK_MARGIN = 18
 export STRIP_HOLD_MARGIN = 25
 # Repair at global route left 98 ps of setup and 387 slew misses for the routed layout, nearly all on the
 # strip-to-tile buses, whose detailed routes read longer than their global routes. A setup margin of 40 ps
@@ -79,6 +82,10 @@ export CAP_MARGIN = 20
 # branches of the result FIFOs on M6 and still had overflow after 18 iterations (record 08). The long runs of
 # the top's branch are moved onto M6 and M7 in the detailed route's guides instead.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/hallstatt_iso/post_grt.tcl
+# The global route's repair runs in post_grt.tcl instead, once the outer tiles' clock nets have the M7 route
+# that the detailed route gives them. On their detour, run 39's global route read setup 94 ps better than
+# the routed extraction (-14.6 against -108.5 ps).
+export SKIP_INCREMENTAL_REPAIR = 1
 # The outer tiles' clock nets and the load buses' parts are guided over the tiles on M7 (bus_route.tcl).
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT)/flow/hallstatt_iso/tile_clock_route.tcl
 # A timing ECO on the routed database, before filling: port-register clock buffers to SLVT and hold
