@@ -348,8 +348,9 @@ shows the tower map turned by 90 degrees.
 
 - Channels between tiles are 8 um planned and never more than the
   specification's 12 um. They carry wires and the repeaters of those wires
-  (buffers and inverters, clock buffers and the hold repair's delay buffers
-  included), and no logic. Only the two
+  (buffers and inverters, clock buffers included), and no logic. A hold
+  buffer (``HB``) is a delay rather than a repeater, and is kept out as well.
+  Only the two
   row channels, which run the die's full width between the outer and inner
   tile rows, have cell rows (4 um of rows inside a 2 um halo from each tile).
   The channels between tile columns and the edge margins hold no rows.
@@ -637,6 +638,116 @@ reaches its ``scan_out`` port through an AND with ``scan_en``, which keeps the
 port low in functional mode. Shift runs at 100 MHz.
 The project's scan shift simulation flushes all chains on the final netlist.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base, so that a late logic change can
+be made in metal alone once the base layers are fixed. The top's spares serve
+the change of release 1.2 (see `Metal-only changes`_) and later ones, and the
+tile's serve later ones only.
+
+A cluster holds the kinds that small changes use most. They are RVT cells at
+the smallest size the flow allows, because the flow's dont-use list bars the
+``*xp*`` and ``*x1p*`` sizes. The kit has no 2:1 multiplexer, so an AO22 with
+an inverter stands in for one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - cell
+     - a cluster
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+   * - ``INVx1``
+     - 2
+   * - ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``,
+       ``XOR2x1``, ``BUFx2``
+     - 1 each
+   * - ``SDFHx1``, the level's own scan register
+     - 1
+   * - ``TIELOx1``, one for each 12 of the cluster's 32 inputs
+     - 3
+
+That makes 16 spare cells a cluster, or 19 with its ties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 52 13 13
+
+   * - level
+     - clusters
+     - placed
+     - spare cells
+     - ties
+   * - top
+     - 14
+     - 6 on the spine's mid-line and 6 on the north strip's, evenly along the
+       extent of the band's logic, and 2 at the configuration registers, one at
+       the centroid of those in each half of their extent from west to east
+     - 224
+     - 42
+   * - tile
+     - 12
+     - a 3 by 3 grid over the core, and 3 at the centroids of the logic that
+       feeds the annulus mask's and the adder tree's registers (traced back to
+       the nearest registers), taken in three strips of equal width
+     - 192
+     - 36
+
+Every logic cell of the top must have a cluster within 25 um. A cluster on the
+mid-line of a band of height h reaches the band's edge half-way to the next
+cluster at 22 um when the clusters are 2 sqrt(22\ :sup:`2` - (h/2)\ :sup:`2`)
+apart, and the 3 um left over is room for legalization. The spine's 16.25 um
+of rows (20.25 um less a 2 um halo on each side) give a pitch of about 41 um,
+and the strip's 15 um about 41.4 um, so 6 clusters cover each band over the
+die's 240.2 um. The two clusters at the
+configuration registers give each of them two clusters within 25 um.
+
+A spare is named ``spare_<group>_<index>_<kind>_<n>``, for example
+``spare_spine_3_nand2_1``, ``spare_config_0_register`` or
+``spare_grid_12_tie_0``. The groups are ``spine``, ``strip`` and ``config`` at
+the top, and ``grid`` and ``logic`` in the tile, where a grid cluster's index
+is its row and column. Reports and the ECO find the spares by these names.
+
+Each level's ``spares.tcl`` inserts the clusters in ``POST_GLOBAL_PLACE_TCL``,
+after global placement and before the scan chains are stitched, and detailed
+placement puts them on legal sites. The top's clusters lie in the spine and the
+strip only, and none lies in a row channel.
+
+- Gate inputs and the register's D are tied to the cluster's TIELO cells, and
+  gate outputs are left open.
+- Gates and ties are dont_touch, so that repair leaves them. The flag is set
+  after the supplies are connected, because ``global_connect`` skips a
+  dont_touch cell.
+- The register is clocked from ``clk_core``, the free clock, so the tree
+  builder puts it on a leaf. It takes ``scan_en`` and is stitched into a chain
+  like every register, so full scan, the clock-tree figures and the chain
+  lengths count it. A change that uses it reconnects only D and its output.
+  It is not dont_touch, because the tree builder stops on a dont_touch
+  register.
+
+``scripts/check_floorplan.py`` holds the spares to this plan on
+``3_place.odb`` and on the final database:
+
+- every cell but fill, taps, ties, spares and the channels' repeaters has a
+  cluster within 25 um, and the worst distance is reported
+- each configuration register (``u_config.*``) has two clusters within 25 um
+- each cluster holds the kinds and counts above
+- every spare gate has its inputs on a spare tie and its output open, and is
+  dont_touch
+- no spare and no hold buffer (``HB``) lies in a channel, which holds
+  repeaters (``BUF`` and ``INV``) only
+
+The checks must fail on broken copies of a placed database.
+``tests/faults/break_spares.py`` removes a cluster, unties an input or connects
+an output, and ``tests/faults/plant_channel_cell.py`` plants a hold buffer or a
+spare buffer in a row channel.
+
+The spares cost area only. The tile's utilization after placement is about
+57.2% (about 57% in release 1.1), and the top's 266 added cells are about 2.4%
+of its own cells.
+
 Vt mix and synthesis
 --------------------
 
@@ -713,6 +824,118 @@ registers load through flop enables). The routed runs of both levels and the
 coverage of the bench (100% of lines and branches at both levels) called for no
 further change. A later RTL change needs a reason from a report, a review or a
 failing test, and CI runs the bench, coverage and mutants on every landing.
+
+Metal-only changes
+------------------
+
+Once the block has gone to the chip team its base layers are fixed, and a late
+logic change must be made in metal alone. Release 1.2 is a new base with the
+spares, closed at both levels, together with its first metal-only change. The
+change gives the configuration registers the planned physics setting as their
+reset values, so that a reset during a run no longer leaves the engine on a
+test setting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - register
+     - release 1.1 reset
+     - release 1.2 reset
+     - changed bits
+   * - ``inner_r2``
+     - 1
+     - 1
+     -
+   * - ``outer_r2``
+     - 9
+     - 10
+     - 0 (1 to 0), 1 (0 to 1)
+   * - ``rho``
+     - 0
+     - 6
+     - 1, 2 (0 to 1)
+   * - ``alpha``
+     - 32
+     - 26
+     - 5 (1 to 0), 4, 3, 1 (0 to 1)
+
+The change touches the pending and active registers of ``iso_config`` at the
+top, 8 reset bits in each set. The tiles take their radii from the top and do
+not change. Ports, latency, event time and the function for a written
+configuration stay as they are.
+
+The base
+~~~~~~~~
+
+The base is the closed database of both levels at a committed revision, and
+release 1.2's base replaces release 1.1's masks. Its manifest, written by
+``scripts/base_manifest.py`` and committed as ``base/manifest.json``, holds:
+
+- the tool versions
+- a digest of every placed cell (name, master, location, orientation) of each
+  level
+- a digest of each GDS layer up to and including M1
+
+``make signoff`` rebuilds the base from its revision and compares it with the
+manifest before the ECO, and fails on a difference. The ECO's metal then lands
+on the cells that were handed off.
+
+Only wires and vias from V1 and M2 upwards change. No cell is added, removed,
+moved or resized. Spares change connection, and a gate that the patch no longer
+uses keeps its place with its inputs tied.
+
+The patch
+~~~~~~~~~
+
+The new RTL is synthesised with the base's synthesis settings. An equivalence
+run in Yosys, with registers matched by name, finds the registers whose
+next-state functions differ from those of the base netlist. The ECO script
+(``flow/hallstatt_iso/metal_eco.tcl``) then maps the difference onto the spare
+kinds at hand, rather than taking the new netlist's cells over one for one.
+
+The kit has no flop with a synchronous set, so each reset value is a gate
+before D.
+
+- Where a bit's reset value goes from 0 to 1, the new D is the old D OR the
+  reset's active level (``pipe_rst_n`` low). One spare gives it: an OR2, an
+  AO22 (A1 and A2 on the old D, B1 and B2 on the active reset), or a NAND2 with
+  an INV.
+- Where it goes from 1 to 0, the new D is the old D AND ``pipe_rst_n``, from a
+  spare AND2.
+- Where two bits of one register swap their reset values (``outer_r2`` bits 0
+  and 1, ``alpha`` bits 5 and 4), the base's own reset gates of the two bits
+  are exchanged in metal where they are separate gates. They are separate in
+  the active set, a NAND2 with ``pipe_rst_n`` for a bit reset to 1 and a NOR2
+  with the active reset for a bit reset to 0. In the pending set synthesis
+  merged the reset into the data gates, so those bits take a spare each.
+
+The change therefore uses 4 spares in the active set and 8 in the pending set.
+Three path groups decide, by their slack in the base, which cluster serves each
+bit:
+
+- the reset pipeline (``pipe_rst_n`` from ``u_reset_pipe``) into both sets
+- the lanes' decoded configuration writes into the pending set
+- the pending set into the active set
+
+The ECO script reports each changed bit with its spare, the distance to it and
+the slack of these paths. The nets that change are rerouted incrementally, with
+M2 as the lowest routing layer, to zero violations.
+
+Sign-off of the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``[frozen]`` in ``signoff/hallstatt_iso.toml`` compares the final layout with
+  the base's final database (``base_layers``, ``placement``, ``pins``,
+  ``pin_order``, ``outline``, and layer M1). The tile is frozen in full against
+  its base.
+- Sign-off's ``equiv`` check compares the ECO'd netlist with the new RTL's
+  synthesis, with the tiles as black boxes and scan held off. The same check
+  against the base netlist must fail, and is run once and recorded.
+- ``make signoff`` builds the base from its revision, checks it against the
+  manifest, applies the ECO and signs off both levels. Timing, IR drop, Vt mix,
+  insertion and skew must stay within the targets, and their movement against
+  the base is stated.
 
 Known risks
 -----------
