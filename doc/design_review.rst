@@ -307,3 +307,139 @@ simulation are the project's own sign-off scripts (``scripts/flat_timing.sh``,
 ``scripts/clock_insertion.sh``, ``tests/scan/run.sh``). Each was run on the
 routed tile alone and seen to fail on a deliberate fault. Their whole-chip runs
 need the routed top, and the README says whether they have been made.
+
+Review of release 1.2
+---------------------
+
+Release 1.2 adds spare cells to the base of both levels and makes its first
+change, the configuration's reset values, as a metal-only ECO of the top
+(design plan, Spare cells and Metal-only changes). The change was reviewed
+once, from the requirements and the plan alone, and worked through the
+released design. Release 1.1's own sign-off left four findings (R1 to R4),
+which the base must answer because a metal-only change cannot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - With one cell of each kind in each of about 11 top clusters, the change
+       needs 12 OR-type gates (6 bits a set go from 0 to 1, and each reset
+       value is a gate before D since the kit has no flop with a synchronous
+       set). A fresh synthesis maps them all to one kind, of which the top
+       holds about 11, some 44 um apart. The patch would spread over 44 to
+       88 um and find no spare logic at the configuration registers.
+     - serious
+     - A cluster holds three NAND2, three NOR2 and two INV among its kinds,
+       and every configuration register has two clusters within 25 um. The
+       ECO script maps the difference onto the kinds at hand. Bits that swap
+       reset values (``outer_r2`` 0 and 1, ``alpha`` 5 and 4) exchange the
+       base's own reset gates in metal where those are separate gates.
+     - the ECO script's map of each changed bit to its spare, with distance
+       and slack (``flow/hallstatt_iso/metal_eco.tcl``), and sign-off of the
+       ECO'd top
+   * - E2
+     - The frozen comparison starts from the base that the same
+       ``make signoff`` has just rebuilt. A tool change, or a placement that
+       differs from the handed-off base, then passes, and the ECO's metal no
+       longer lands on the cells that the chip team holds.
+     - serious
+     - The closed base has a committed manifest (tool versions, a digest of
+       every placed cell of each level, a digest of each GDS layer up to M1).
+       ``make signoff`` compares the rebuilt base with it before the ECO and
+       fails on a difference. Release 1.2's base replaces release 1.1's
+       masks, and the release says so.
+     - the manifest comparison in ``make signoff``
+       (``scripts/base_manifest.py``), which must fail on a base with one cell
+       moved (``tests/faults/move_cell.py``)
+   * - E3
+     - In ``shift`` OpenSTA passes no edge through a clock gate whose test
+       enable is held at 1, so the registers behind gates would go untimed in
+       shift.
+     - not adopted
+     - Sign-off times the registers behind a gate held open in shift by its
+       own handling, and release 1.1's hold misses in the result FIFO showed
+       there. The project's flat timing covers the same paths in the flow's
+       mode, with ``scan_en`` free. Only the view comparison in ``shift``
+       leaves the tiles' gated pins untimed on both sides (Hallstatt-ISO
+       integration notes, The views against flat timing).
+     - sign-off slack in ``shift``, and the project's flat timing
+       (``scripts/flat_timing.sh``)
+   * - E4
+     - Spare registers with their clock pins tied are unclocked and on no
+       chain. The full-scan rule, the chain check and the flat insertion
+       figure each find them, and a later change would have to route a clock
+       net in metal with no buffer at hand.
+     - minor
+     - The spare register is clocked from ``clk_core``, so the tree builder
+       puts it on a leaf, and it is stitched into a chain with D tied low.
+     - the scan shift simulation (``tests/scan/run.sh``), chain lengths
+       (``scripts/check_floorplan.py``) and flat insertion over every register
+       (``scripts/clock_insertion.sh``)
+   * - E5
+     - About 11 top clusters cannot put every top logic cell within 25 um of
+       one. The 15 um strip needs 6 over its 240.2 um, and the spine (up to
+       30.8 um tall) 6 to 7.
+     - minor
+     - 14 top clusters, 6 on each band's mid-line and 2 at the configuration
+       registers, 224 spare cells and 42 ties.
+     - the spare reach report of ``scripts/check_floorplan.py`` at placement
+   * - E6
+     - The plan took the pending set's changed paths as starting at the
+       pending registers. Its D logic comes from the lanes' decoded writes, so
+       the clusters would be chosen on the slack of the wrong paths.
+     - minor
+     - The plan names three path groups: the reset pipeline into both sets,
+       the decoded writes into the pending set, and the pending set into the
+       active set.
+     - the ECO script's slack report per changed bit
+   * - R1
+     - Release 1.1's top read setup -14.6 ps at SS on the global route's
+       parasitics and -108.5 ps on the routed extraction, and its routed ECO
+       added or resized 1,306 cells. A metal-only change can do neither, so a
+       base that closes only in a routed ECO leaves it no way to recover
+       timing.
+     - serious
+     - .. fill: R1 fix
+
+       To be closed in the base before routing.
+     - .. fill: R1 covered by
+
+       To be named with the fix.
+   * - R2
+     - 69 shift paths in the result FIFO need about 90 ps of data delay at FF,
+       because each capturing entry's clock passes its clock gate about 90 ps
+       after the launching register's clock. Only the routed ECO repairs them,
+       and a metal-only change cannot add the delay.
+     - serious
+     - .. fill: R2 fix
+
+       To be closed in the base.
+     - .. fill: R2 covered by
+
+       To be named with the fix.
+   * - R3
+     - The channel check counted the library's hold buffers (``HB``) as
+       repeaters, so a delay cell in a channel passed.
+     - minor
+     - ``scripts/check_floorplan.py`` admits only ``BUF`` and ``INV`` (and no
+       spare) in a channel, and fails on a hold buffer there.
+     - ``scripts/check_floorplan.py`` on the placed and final top, and the
+       ``make signoff`` step ``top-floorplan-hold-fault`` (a hold buffer
+       planted in a row channel)
+   * - R4
+     - Two top mutants (10 and 96) survived on reasoning alone, with port
+       traces of hand-made copies as the only evidence that neither reaches a
+       port.
+     - minor
+     - .. fill: R4 fix
+
+       To be decided.
+     - .. fill: R4 covered by
+
+       To be named with the fix.
