@@ -287,21 +287,22 @@ Configuration registers
    * - 1
      - ``outer_r2``
      - 4
-     - 9
+     - 10
      - ``value``, or 15 when ``value`` is above 15
    * - 2
      - ``rho``
      - 8
-     - 0
+     - 6
      - ``value[7:0]``, pileup in 0.25 GeV per annulus tower
    * - 3
      - ``alpha``
      - 8
-     - 32
+     - 26
      - ``value[7:0]``, threshold factor in units of 1/128
 
 The radii are squared tower distances. A write to addresses 4 to 15 has no
-effect.
+effect. The reset values are the planned physics setting, with ``rho`` at
+1.5 GeV a tower and ``alpha`` at about 0.2.
 
 The registers are double-buffered. Every candidate of an event uses the active
 set, and a configuration packet writes the pending set. A packet belongs to
@@ -480,7 +481,10 @@ add stages to the reset distribution without changing this interface.
 
 A reset discards every event, candidate, configuration write and result in
 flight. The engine restarts in LOAD with the reset configuration, lane 0
-priority and full credits. ``tower_ready`` rises no later than the eighth edge
+priority and full credits. A reset returns the engine to the reset values of
+the configuration registers, whatever was written before it. Event 0 after the
+reset runs at them, and each register keeps its reset value until a packet
+after the reset writes it. ``tower_ready`` rises no later than the eighth edge
 after the first edge that samples ``rst_n`` high (the fourth as planned). The
 lanes open at the first QUERY. A source that raises valid in the first cycle
 after reset, or at any time while ready is low, holds it until ready is high,

@@ -6,8 +6,14 @@
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set rerouted 0
+set planned 0
 foreach net [$block getNets] {
     if {![string match u_tile_*_clock [$net getName]]} {
+        continue
+    }
+    # A net that the global route stage gave its planned M7 run (tile_clock_segments.tcl) keeps its guides.
+    if {[lsearch -exact [lmap guide [$net getGuides] {[$guide getLayer] getName}] M7] >= 0} {
+        incr planned
         continue
     }
     set pin_guide ""
@@ -62,7 +68,7 @@ foreach net [$block getNets] {
     }
     incr rerouted
 }
-utl::info FLW 9132 "Outer tile clock nets guided over the inner tiles on M7: $rerouted"
+utl::info FLW 9132 "Outer tile clock nets guided over the inner tiles on M7: $rerouted, and $planned as planned at global route"
 
 # LONG RUNS OF THE TOP'S BRANCH
 # The global router keeps the clock nets on M4 and M5 wherever it can (M6 and M7 for all clock nets left it
