@@ -16,6 +16,13 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 
+# MARKS
+# The spare clusters in one colour and the metal-only ECO's new nets in another.
+if {[info exists ::env(IMAGE_MARKS)]} {
+    select -type Inst -name spare_* -highlight 0
+    select -type Net -name eco_net_* -highlight 1
+}
+
 # Without an area the offscreen renderer writes no file.
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
