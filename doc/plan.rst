@@ -888,54 +888,69 @@ uses keeps its place with its inputs tied.
 The patch
 ~~~~~~~~~
 
-The new RTL is synthesised with the base's synthesis settings. An equivalence
-run in Yosys, with registers matched by name, finds the registers whose
-next-state functions differ from those of the base netlist. The ECO script
-(``flow/hallstatt_iso/metal_eco.tcl``) then maps the difference onto the spare
-kinds at hand, rather than taking the new netlist's cells over one for one.
+The base's RTL and scripts stay as they are, so that make rebuilds the base.
+The change to the RTL and its tests is kept as a patch in ``eco/``, which make
+applies to a copy of ``rtl/``, ``tb/``, ``model/`` and ``tests/``
+(``make eco-sources``). The patched RTL is synthesised with the base's
+synthesis settings (``make eco-synth``).
 
-The kit has no flop with a synchronous set, so each reset value is a gate
+``scripts/eco_plan.py`` finds the registers whose D inputs differ between the
+base netlist and the new one, with registers matched by name. It simulates
+both cones bit-parallel, first on random values of their leaves and then, for
+a register that differs, over every combination of them, and names each change
+as a set (new D is the old D OR a leaf) or a clear (new D is the old D AND the
+leaf's inverse). A change it cannot name fails the step. The plan is a list of
+registers, each with its kind and leaf.
+
+``eco/metal_eco.tcl`` then maps the plan onto the base's own gates and the
+spare kinds at hand, rather than taking the new netlist's cells over one for
+one. The kit has no flop with a synchronous set, so each reset value is a gate
 before D.
 
-- Where a bit's reset value goes from 0 to 1, the new D is the old D OR the
-  reset's active level (``pipe_rst_n`` low). One spare gives it: an OR2, an
-  AO22 (A1 and A2 on the old D, B1 and B2 on the active reset), or a NAND2 with
-  an INV.
-- Where it goes from 1 to 0, the new D is the old D AND ``pipe_rst_n``, from a
-  spare AND2.
 - Where two bits of one register swap their reset values (``outer_r2`` bits 0
   and 1, ``alpha`` bits 5 and 4), the base's own reset gates of the two bits
-  are exchanged in metal where they are separate gates. They are separate in
-  the active set, a NAND2 with ``pipe_rst_n`` for a bit reset to 1 and a NOR2
-  with the active reset for a bit reset to 0. In the pending set synthesis
-  merged the reset into the data gates, so those bits take a spare each.
+  are exchanged in metal where each bit's D comes from a two-input gate of its
+  data and the reset alone. That holds in the active set, a NAND2 with
+  ``pipe_rst_n`` for a bit reset to 1 and a NOR2 with the active reset for a bit
+  reset to 0. In the pending set synthesis merged the reset into the data
+  gates, so those bits take a spare each.
+- A set (0 to 1) is the old D OR the active reset (``pipe_rst_n`` low), from one
+  spare OR2, an AO22 (A1 and A2 on the old D, B1 and B2 on the active reset),
+  or a NAND2 with an INV.
+- A clear (1 to 0) is the old D AND ``pipe_rst_n``, from a spare AND2 or a NOR2
+  with an INV.
 
 The change therefore uses 4 spares in the active set and 8 in the pending set.
-Three path groups decide, by their slack in the base, which cluster serves each
-bit:
+The bits with the least setup slack in the base choose first, each the nearest
+cluster that holds a way. Three path groups set that slack:
 
 - the reset pipeline (``pipe_rst_n`` from ``u_reset_pipe``) into both sets
 - the lanes' decoded configuration writes into the pending set
 - the pending set into the active set
 
-The ECO script reports each changed bit with its spare, the distance to it and
-the slack of these paths. The nets that change are rerouted incrementally, with
-M2 as the lowest routing layer, to zero violations.
+Only the nets whose pins changed lose their wires, and they are routed again
+incrementally, from M2 upwards, to zero violations. A metal-only change cannot
+add diodes, so an antenna violation fails the step. The script reports each
+changed bit with its gates, the distance to them and the slack in the base,
+and ``eco/eco_slack.tcl`` reports each bit's setup slack at SS after the change
+for each of the three path groups.
 
 Sign-off of the change
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- ``[frozen]`` in ``signoff/hallstatt_iso.toml`` compares the final layout with
-  the base's final database (``base_layers``, ``placement``, ``pins``,
-  ``pin_order``, ``outline``, and layer M1). The tile is frozen in full against
-  its base.
+The change has its own sign-off configuration, ``signoff/hallstatt_iso_eco.toml``,
+with the top's limits and the base's modes, macros and scan settings.
+
+- ``[frozen]`` compares the final layout with the base's final database
+  (``base_layers``, ``placement``, ``pins``, ``pin_order``, ``outline``, and
+  layer M1). Its goals hold cells added, removed, resized and moved to none.
 - Sign-off's ``equiv`` check compares the ECO'd netlist with the new RTL's
   synthesis, with the tiles as black boxes and scan held off. The same check
   against the base netlist must fail, and is run once and recorded.
-- ``make signoff`` builds the base from its revision, checks it against the
-  manifest, applies the ECO and signs off both levels. Timing, IR drop, Vt mix,
-  insertion and skew must stay within the targets, and their movement against
-  the base is stated.
+- The bench, coverage and mutants run on the patched copy (``eco/design.json``).
+- ``make signoff`` builds the base, checks it against the manifest, applies the
+  ECO and signs off both levels. Timing, IR drop, Vt mix, insertion and skew
+  must stay within the targets, and their movement against the base is stated.
 
 Known risks
 -----------

@@ -52,7 +52,11 @@ Runs
    * - ``test=reset``
      - resets of the minimum 8 cycles and longer from random states, started in every cycle of a
        candidate transfer and its pipeline and of a beat transfer, valid held through reset, an access
-       in the first cycle after reset, and resets of the engine alone in LOAD and in QUERY
+       in the first cycle after reset, and resets of the engine alone in LOAD and in QUERY. The
+       reset configuration is read in two events without configuration packets after the first
+       reset, and after resets in mid-QUERY that find written values in both sets, with threshold
+       pairs at the reset values. In one of these lane 0 alone writes after the reset, where lane 1
+       had written every register before it
    * - ``test=contention``
      - pairs accepted in one cycle for every tile and its neighbours, streams that always conflict
        (one a cycle, alternating), and priority kept across events
@@ -66,9 +70,11 @@ beats an event.
 Coverage and mutants
 --------------------
 
-Sign-off's coverage and mutants checks give the same figures at the top level in run 19 and in a
+Sign-off's coverage and mutants checks give the same figures at the top level in run 19, in a
 later run of ``signoff run signoff/hallstatt_iso.toml --only lock,design,bench,coverage,mutants -j 4``
-on commit ``e4c13ab``:
+on commit ``e4c13ab``, and with release 1.2's reset values, on the copy that ``make eco-sources``
+patches with ``eco/reset_values.patch``, in ``signoff run signoff/hallstatt_iso_eco.toml --only
+lock,design,bench,coverage,mutants -j 3`` on commit ``bd5063c``:
 
 .. list-table::
    :header-rows: 1
@@ -91,9 +97,15 @@ on commit ``e4c13ab``:
      - 29 of 30
      - 19 of 20
      - 378 s
+   * - commit ``bd5063c``, the change, 3 threads
+     - 396 of 396
+     - 118 of 118
+     - 29 of 30
+     - 19 of 20
+     - 354 s
 
 In the second run the five checks took 380 s (bench 45 s, coverage 47 s). The same two mutants
-survive in both, and sign-off proved neither of them equivalent:
+survive in all three, and sign-off proved neither of them equivalent:
 
 .. list-table::
    :header-rows: 1
@@ -151,6 +163,14 @@ A hand-made set of 19 control mutants was also run on scratch copies of the RTL 
 written. 17 were caught. The two survivors moved the copy from 16 to 15 cycles and removed the drain
 counter before LOAD. Both only change internal margins, because the tower-load path to the tile
 registers is long enough that LOAD starting earlier still finds every query done.
+
+The reset setting was changed by hand in the same way, on scratch copies of the patched
+``iso_config``, and ``test=reset`` was run on each. It fails on release 1.1's reset values (1, 9, 0, 32), on ``alpha``
+27 or 24, ``rho`` 7 and ``outer_r2`` 8 as reset values, on a pending set or ``lane1_written`` that
+keeps its value through reset, and on either clock gate without its reset enable. It passes with
+``outer_r2`` reset to 11. No squared tower distance is 11 or 12, so an outer radius of 10, 11 or 12
+selects the same towers, and no test at the ports can tell them apart. Every run of the bench fails
+on the old values at the first result of its event 0.
 
 The tile
 ~~~~~~~~
