@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# The landing checks: model tests, bench and mutants at both levels, the tile through placement with
-# its floorplan, scan and constraint checks, and sign-off's early checks on every level.
+# The landing checks: model tests, bench and mutants at both levels with proofs of the top's two
+# surviving mutants, the tile through placement with its floorplan, scan and constraint checks, and
+# sign-off's early checks on every level.
 set -uo pipefail
 
 cores=${NUM_CORES:-8}
@@ -60,6 +61,13 @@ step eco-sources make eco-sources
 step eco-model python3 -m pytest -q build/eco/src/model
 step eco-function signoff_step build/ci/eco_function.log run signoff/hallstatt_iso_eco.toml \
     --only lock,design,bench,coverage,mutants --out build/ci/hallstatt_iso_eco -j "$cores"
+
+# SURVIVING TOP MUTANTS
+# Both mutants change no port, so each has an equivalence proof instead of a test.
+step formal-band-select tests/formal/run.sh band_select
+step formal-band-select-fault tests/formal/run.sh band_select --fault
+step formal-copy-timer tests/formal/run.sh copy_timer
+step formal-copy-timer-fault tests/formal/run.sh copy_timer --fault
 
 # FOUR-STATE RESET
 step fourstate tests/fourstate/run.sh
