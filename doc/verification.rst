@@ -104,8 +104,10 @@ lock,design,bench,coverage,mutants -j 3`` on commit ``bd5063c``:
      - 19 of 20
      - 354 s
 
-In the second run the five checks took 380 s (bench 45 s, coverage 47 s). The same two mutants
-survive in all three, and sign-off proved neither of them equivalent:
+In the second run the five checks took 380 s (bench 45 s, coverage 47 s). A further run of the same
+command on commit ``15591e6`` at 2 threads gave the same figures again (396 of 396 lines, 118 of 118
+branches, 29 of 30 and 19 of 20 mutants, 649 s for the mutants check). The same two mutants survive in
+every run, the change's included, and sign-off's own equivalence attempt decided neither of them:
 
 .. list-table::
    :header-rows: 1
@@ -113,51 +115,118 @@ survive in all three, and sign-off proved neither of them equivalent:
    * - mutant
      - site
      - change
+     - answer
    * - 10
      - ``rtl/iso_tower_input.sv:38``
-     - ``beat_band == 2'(band)`` stuck at 1 in ``strip_band_valid``
+     - ``beat_band == 2'(band)`` stuck at 1 in ``strip_band_valid``, for band 2 only
+     - proof ``band_select``
    * - 96
      - ``rtl/iso_sequencer.sv:108``
-     - ``copy_timer[1]`` stuck at 0
+     - output of the ``copy_timer[1]`` register stuck at 0 at every load (the nonzero test, the
+       decrement, the hold and the compare with 1)
+     - proof ``copy_timer``
 
-By the reasoning below, neither change shows at a port in any legal operation, so no test at the ports
-was written for them:
+Neither change shows at a port in legal operation:
 
 - Mutant 10 opens the clock gate of the band-2 load register on the spine for every beat instead of
   the band-2 beats alone. A tile writes a column only while its own ``load_valid`` is high, and the
   mutant leaves those selects alone. Each such cycle follows a band-2 beat, which the register has
   taken in both designs, so every tile still stores exactly its own beats.
-- Mutant 96 makes the copy timer skip states, so the active set is loaded 8 cycles after QUERY ends
-  instead of 16. The last candidate of an event loads its ``rho`` product 3 cycles after QUERY ends,
-  and the next QUERY starts at least 120 cycles after it, so every candidate still sees the
-  configuration that the interface specification gives. The 16 cycles leave room for the spare
-  stages that closure may add, and that margin is not visible at the ports of this RTL.
+- Mutant 96 makes the copy timer skip states (16, 15, 12, 11, 8, 7, 4, 3, 0), so the active set is
+  loaded 8 cycles after QUERY ends instead of 16. The last candidate of an event loads its ``rho``
+  product 3 cycles after QUERY ends, no packet is decoded until the next QUERY, and that QUERY starts
+  at least 120 cycles later, so every candidate still sees the configuration that the interface
+  specification gives. The 16 cycles leave room for the spare stages that closure may add, and that
+  margin is not visible at the ports of this RTL.
 
-A test that would catch them has to read ``strip_band_valid`` or ``config_copy`` inside the design.
-The design check rejects a bench that reaches inside the design (``bench/inside``), and the gate-level
-runs of the same bench would not find those names in the netlists. To show that the ports see
-nothing, each mutation was written by hand into a scratch copy of the RTL, and the eight runs were
-repeated with every port printed at every edge. All eight pass on both mutants, and their port traces
-equal those of the unchanged RTL in every cycle. Inside, the band-2 select differs in 241 to 5,932
-cycles of a run, and the active ``rho`` and ``alpha`` differ in up to 128. Both survivors stay within
-the bars, which allow 4 of 30 and 6 of 20.
+A test at the ports can't catch either of them, and the bench may not reach inside the design
+(``bench/inside``). Each mutant therefore has a formal proof that the original and the mutated top
+give the same value at every port in every cycle. Both proofs are unbounded and both pass.
 
-An assertion in the RTL would be allowed. The two that would catch them are that a band's load
-register changes only two edges after a beat of its own band, and that ``config_copy`` is high only
-16 cycles after the sequencer leaves QUERY. Both need concurrent assertions with ``$past``, and the
-tools that read the RTL reject them. On a small module with one such property (not on the RTL
-itself), Yosys's slang frontend, as the synthesis reads it, stops with
-``error: encountered unsupported SVA feature``, and Icarus 13, which runs the four-state check, stops
-with ``syntax error`` and ``Error in property_spec of concurrent assertion item`` even on a property
-without ``$past``. An immediate assertion would need registers of its own to hold the history, which
-changes the design. Sign-off's mutants check (``signoff help function``, mutants) draws and runs its
-mutants on the RTL as Yosys reads it, without assertions, so an assertion in the RTL would not take part
-in that check whichever tool accepted it; only the bench, which sees the ports alone, can catch a
-mutant there. Neither survivor can show at a port under the interface's rules: no configuration
-packet is decoded between the end of QUERY and the copy (the lanes are closed until the next QUERY,
-and a packet taken after the end-of-event packet waits in the skid buffer), and a tile writes from its
-band's register in the cycle after that register took the tile's beat, while the next beat that the
-mutant lets in reaches the register only at the edge that ends that cycle. The two survivors therefore stay, with no test that catches them.
+Proofs of the two survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/formal/run.sh NAME`` applies ``tests/formal/NAME.patch`` to a copy of the RTL, reads the
+original and the copy with Yosys's slang frontend, builds a miter of the two tops and proves it with
+SymbiYosys. ``make test`` runs both proofs and both fault runs (``tests/ci.sh``, steps
+``formal-*``). A step fails when a tool is missing, when the patch does not apply and when the result
+is anything but a proof, so a bounded or undecided result fails.
+
+The proofs rest on these conditions:
+
+- Both copies start with every register at 0, including the tower, FIFO and pipeline registers that
+  have no reset. Reset is not assumed, and ``rst_n`` and the registered reset are free inputs in every
+  cycle.
+- ``scan_en`` is held at 0. In shift every column gate of a tile opens, and mutant 10 would then store
+  the band register's extra beats. In the netlist those registers form the scan chains, which the
+  RTL does not model.
+- The kit's clock gate is modelled as its latch and AND gate (``tests/scan/clock_gate.v``), and every
+  gated register becomes an enabled register on ``clk_core``. The run stops if a latch is left.
+- Blocks that the mutation can't reach are cut out of both copies. Their inputs are compared like
+  ports in every cycle, and their outputs become inputs that the copies share. A cut block is the same
+  in both designs and its inputs are proven equal, so it gives the same outputs. Its free outputs also
+  cover any start state of its own registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - logic kept in both copies
+     - method
+     - result, run time
+   * - ``band_select``
+     - ``iso_tower_input`` and every tile's ``iso_tower_store`` and query registers
+     - ABC signal correspondence (``&lcorr``, ``&scorr -F 6``), then ``pdr``
+     - PASS, 20 s
+   * - ``copy_timer``
+     - sequencer, configuration, lanes, issue, sidebands, gather, and every tile's query registers and
+       annulus mask
+     - k-induction in ``smtbmc`` with Yices, depth 10
+     - PASS, 146 s
+
+For ``copy_timer`` the miter also compares every register of the kept logic, which makes the
+induction close. The copy timer, the active set, ``lane1_written`` and the tiles' radius registers
+differ between the copies for part of each drain, so they are compared through views instead
+(``tests/formal/copy_timer_probes.sv``, bound into ``hallstatt_iso``). The original maps its timer
+onto the mutant's values, and shows its pending set as the active set and 0 as ``lane1_written`` from
+the mutant's copy until its own. The same file states invariants of the original, which the induction
+proves along with the miter:
+
+- The copy timer is at most 16, and QUERY is off while it runs.
+- The beats taken since QUERY ended plus the timer are at most 16. In QUERY the beat count is 0 and
+  ``tower_ready`` is low, so QUERY can't start again while a copy is due.
+- The beat column is at most 9 and the band at most 2.
+- A lane that has ended holds no decoded candidate. While the timer runs, neither lane holds a decoded
+  candidate or a configuration write, and nothing is issued.
+- Once the timer is at 13 or below, the gather takes no ``rho`` product.
+
+Each proof was seen to fail on a mutation that does change a port (``tests/formal/run.sh NAME
+--fault``, run by ``tests/ci.sh``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - fault
+     - result, run time
+   * - ``band_select``
+     - ``tests/faults/band_select_wrong_band.patch``: the band-2 register takes the band-1 beats
+     - FAIL with a counterexample at step 4, where the towers of ``u_tile_8`` differ, 119 s
+   * - ``copy_timer``
+     - ``tests/faults/copy_timer_early.patch``: the active set is loaded 2 cycles after QUERY ends,
+       while the last candidates still read ``rho``
+     - induction fails (UNKNOWN) with the gather's pileup terms differing, 22 s
+
+The ``copy_timer`` fault is refused by a failed induction, not by a trace from reset. A trace from
+reset that shows the port difference must first load a whole map of 120 beats, which is deeper than
+the base case of 10 cycles. The proofs cover these two mutants exactly as the patches write them, and no other draw
+of sign-off's mutants.
+
+Sign-off's ``[[mutants.keep]]`` simulates a module as written, with no mutant inside, and its
+documented use is a module whose delays are its function. It would drop every mutant of
+``iso_tower_input`` and ``iso_sequencer`` rather than these two, and it is not a record of a proof,
+so we do not use it. The two mutants stay survivors in sign-off's report, within its bars (4 of 30 and
+6 of 20), and the proofs above are their answer.
 
 A hand-made set of 19 control mutants was also run on scratch copies of the RTL while the bench was
 written. 17 were caught. The two survivors moved the copy from 16 to 15 cycles and removed the drain
@@ -208,7 +277,7 @@ commit, with run 27's netlists, gave:
      - 29 of 30 (mutant 10 survives)
      - 19 of 20 (mutant 96 survives)
 
-The top's two survivors are those above. The workload's figures are unchanged (latency 13 cycles, event
+The top's two survivors are those above, with their proofs. The workload's figures are unchanged (latency 13 cycles, event
 214 and 196, as the workload itself is unchanged), and the release's own sign-off ran on the bench
 before this change.
 
@@ -227,6 +296,9 @@ These cover what sign-off does not measure, and each was seen to fail on a delib
    * - ``tests/fourstate/run.sh``
      - four-state simulation in Icarus: no control output unknown from the first reset edge
      - result valid without its reset
+   * - ``tests/formal/run.sh``
+     - the top's two surviving mutants change no port (unbounded proofs against the original)
+     - a band-2 register that takes the band-1 beats; the active set loaded 2 cycles after QUERY
    * - ``tests/scan/run.sh``
      - scan shift through every chain of the final netlists, length and inversion as traced
      - one scan input tied

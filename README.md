@@ -63,7 +63,8 @@ Open points:
   clock passes its clock gate (98.7 ps at FF) and comes 90 ps after the launching register's; the flow
   repairs it only on the routed RC, in the ECO on the routed database (1,306 cells new or resized in
   run 39), so a change there costs an incremental route.
-- Two mutants survive at the top; neither shows at a port (`doc/verification.rst`).
+- Two mutants survive sign-off's draw at the top. `make test` proves that neither changes a port
+  (`tests/formal/`, `doc/verification.rst`).
 - The channel check counts the library's hold buffers (`HB`) with the buffers that the plan admits in a
   channel; since `e7a07bd` the ECO no longer uses them.
 - The views carry pessimism that a chip team pays: up to 7.5 ps of setup at SS into the tiles (3.7 to
