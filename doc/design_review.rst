@@ -405,24 +405,33 @@ which the base must answer because a metal-only change cannot.
        base that closes only in a routed ECO leaves it no way to recover
        timing.
      - serious
-     - .. fill: R1 fix
-
-       To be closed in the base before routing.
-     - .. fill: R1 covered by
-
-       To be named with the fix.
+     - The cause was the outer tiles' clock nets. The global router took them
+       round the inner tile (153 to 162 um on M2 to M6), where the detailed
+       route's guides send them over it on M7 (80 um), so the estimate timed
+       those clock pins 64 to 111 ps late with 232 ps of slew, and the tile's
+       view gave 56 ps more setup credit. Their global route is replaced by the
+       planned one before the stage's repair (``tile_clock_segments.tcl``), and
+       hold is repaired to 18 ps at global route, the routed ECO's 16 ps and the
+       2 ps by which hold drops once extracted. Layer RC (1.8% in capacitance)
+       and detours (0.2% in length) were measured and are not causes.
+     - the base's global route against its routed extraction, and the cells
+       that its routed ECO adds or resizes (run 40)
    * - R2
      - 69 shift paths in the result FIFO need about 90 ps of data delay at FF,
        because each capturing entry's clock passes its clock gate about 90 ps
        after the launching register's clock. Only the routed ECO repairs them,
        and a metal-only change cannot add the delay.
      - serious
-     - .. fill: R2 fix
-
-       To be closed in the base.
-     - .. fill: R2 covered by
-
-       To be named with the fix.
+     - The tree builder hung 18 of the 20 clock gates of ``u_result_fifo_0`` on
+       one buffer 40 um away, whose wire gave their clock inputs 110 ps of slew
+       at SS and the gates a slower arc. Gates of one block on one net whose
+       clock input reads more than 80 ps at SS now get a buffer of their own at
+       their centre (``tile_clock.tcl``). On release 1.1's placement this took
+       the paths that need hold buffers at global route from 46 to 16. The
+       others are in ``u_result_fifo_1``, whose gates hang on three buffers,
+       which the rule does not reach.
+     - hold at FF of the result FIFO's shift paths at global route and after
+       routing (run 40)
    * - R3
      - The channel check counted the library's hold buffers (``HB``) as
        repeaters, so a delay cell in a channel passed.
@@ -437,9 +446,10 @@ which the base must answer because a metal-only change cannot.
        traces of hand-made copies as the only evidence that neither reaches a
        port.
      - minor
-     - .. fill: R4 fix
-
-       To be decided.
-     - .. fill: R4 covered by
-
-       To be named with the fix.
+     - Each got a formal proof that it changes no port (``tests/formal/run.sh``):
+       mutant 10 (``band_select``) by ABC's signal correspondence and PDR in
+       about 20 s, mutant 96 (``copy_timer``) by k-induction at depth 10 in about
+       150 s, both unbounded, from a common start at 0 with reset free and
+       ``scan_en`` held at 0. Neither got a test, since neither shows at a port.
+     - ``make test`` steps ``formal-band-select`` and ``formal-copy-timer``, each
+       with a ``-fault`` step on a mutation that does change a port
