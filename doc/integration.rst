@@ -738,6 +738,54 @@ Routing layers
 The top routes signals on M1 to M7, and the tiles on M1 to M6. M8 and M9 carry
 the block's power mesh, so the chip routes no signal across the block.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.2's base carries spare cells at both levels, so that a late logic change can be made in metal
+alone (design plan, Spare cells and Metal-only changes). Each cluster holds 3 ``NAND2x1``, 3
+``NOR2x1``, 2 ``INVx1``, one each of ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``,
+``XOR2x1`` and ``BUFx2``, one ``SDFHx1`` register on the free clock and a scan chain, and three
+``TIELOx1`` ties. The cells are named ``spare_<group>_<index>_<kind>_<n>``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - where
+     - gates, registers
+   * - ``hallstatt_iso``
+     - 14
+     - 6 on the spine (``spare_spine_*``), 6 on the north strip (``spare_strip_*``), 2 at the
+       configuration registers (``spare_config_*``)
+     - 210, 14
+   * - ``iso_tile``, each instance
+     - 12
+     - a 3 by 3 grid (``spare_grid_*``) and 3 over the mask and adder tree (``spare_logic_*``)
+     - 180, 12
+
+These are the counts of run 40's base, before any change. The first change, release 1.2's reset
+values, is planned to give 12 register bits a spare function each (one gate, or a NAND2 or NOR2 with
+an inverter), from the clusters nearest the configuration registers, and to exchange the base's own
+reset gates of four more bits. The inventory left after it is stated when the change is made.
+
+A later metal-only change is made as release 1.2's was:
+
+1. Write the RTL and test change as a patch in ``eco/``, which ``make eco-sources`` applies to a copy.
+2. ``make eco-plan`` synthesises the copy and lists the registers whose D inputs differ from the base
+   netlist, each named as a set or a clear by one leaf. A change of any other kind stops the step, and
+   ``eco/metal_eco.tcl`` needs a mapping for it.
+3. ``make eco-final`` maps the plan onto the base's gates and the free spares, nearest and tightest
+   first, routes the touched nets again from M2 upwards, and reports each bit's gates, distance and
+   slack.
+4. ``signoff run signoff/hallstatt_iso_eco.toml`` signs off the change, with ``[frozen]`` holding the
+   base layers, placement, pins, outline and M1 to the base, and ``equiv`` comparing the netlist with
+   the new RTL.
+
+A spare register is clocked and on a chain, so a change that uses it reconnects D and its output, and
+the chain keeps its length. The spare gates are ``dont_touch``, and a change clears the flag on the
+gates it uses.
+
 Status
 ------
 

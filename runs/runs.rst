@@ -474,3 +474,17 @@ the figure was not taken at that stage.
      - die 81,519
      - 11,157 own cells
      - ``24_release_1_1_signoff.rst``
+   * - 40
+     - both, release 1.2's base with spares, ``make tile-final tile-abstract`` then ``make top-final`` in
+       the main checkout (8 threads)
+     - tile: SIGNOFF PASS (28 passed); top: detailed route ended with 12 violations, the fill stage's ECO
+       then ran on it (routed extraction before it: setup -70.1 ps, hold -2.9 ps; 80 cells new or
+       resized)
+     - +5.4 ps (tile, SS); top -0.6 ps at global route, -70.1 ps routed before the ECO
+     - -1,909 ps (top, routed before the ECO)
+     - +8.9 ps (tile, FF); top -2.9 ps routed before the ECO
+     - 0
+     - 12 (top's detailed route)
+     - die 81,519
+     - 266 top spare cells and ties, 228 in each tile
+     - ``25_release_1_2_base.rst``

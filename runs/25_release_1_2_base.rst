@@ -1,0 +1,91 @@
+Run 40: release 1.2's base, the first build with spares
+=======================================================
+
+Run 40 is the first build of release 1.2's base: both levels with their spare clusters, the top's
+global route timed on the outer tiles' planned clock route (finding R1), and the result FIFO's slow
+clock gates on a buffer of their own (finding R2). It ran as ``make tile-final tile-abstract`` and
+then ``make top-final``, 8 threads, in the main checkout, with the lock beside it. The tile was built
+twice: its first pass named each tie net after its tie cell, which a netlist reader refuses and SPEF
+cannot tell apart (STA-1652 on ``spare_grid_00_tie_1``), so the nets were renamed ``*_low_*`` and the
+tile's placement and later stages were run again. The top's first detailed route stopped at once
+(``FLW-9131`` on ``u_tile_0_clock``, fixed in ``5007fbc``) and was started again.
+
+The tile
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 40
+     - release 1.1 (run 39)
+   * - spare clusters, cells with ties
+     - 12, 228 (192 spare cells, 36 ties)
+     - none
+   * - worst distance of a logic cell to a cluster, placed
+     - 15.8 um
+     -
+   * - utilization, placed
+     - 57.2%
+     - 57%
+   * - scan chains
+     - 644, 643, 643, 643
+     - 640 to 641
+   * - sign-off
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS
+   * - setup at SS, hold at FF
+     - +5.4 ps, +8.9 ps
+     - +14.9 ps, +5.5 ps
+
+The tile gives away 9.5 ps of setup at SS. The worst path is the same kind as in release 1.1, an input
+port into a load register of the tower store (``load_data[27]`` into ``beat[27]``, 0.58 ns of input
+budget and six hold buffers). The loss is at the capturing clock: the tree builder balanced the free
+registers' branch against the gated columns with five delay buffers ahead of ``clkbuf_regs_0`` where
+release 1.1 had six, so the load registers are clocked 22 ps earlier.
+
+.. code-block:: text
+
+   SIGNOFF PASS iso_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 40
+     - release 1.1 (run 39)
+   * - spares
+     - 14 clusters, 266 cells with their ties; every placed cell within 21.8 um of a cluster (trial on
+       release 1.1's placement), the configuration registers with two within 19.5 um
+     - none
+   * - timing-driven placement
+     - +11.94% area
+     - +3.91%
+   * - hold buffers after the tree
+     - 3,363 (margin 18 ps)
+     - 1,572 (margin 10 ps)
+   * - global route
+     - outer tiles' clock nets on their planned route (6); 1,193 buffers on 1,030 nets, 269 hold
+       buffers; setup -0.6 ps and hold +18.0 ps on the global route's parasitics
+     - 1,233 buffers on 1,046 nets, 348 hold buffers; setup -14.6 ps, hold +4.2 ps
+   * - detailed route
+     - 19,171 violations after the first iteration, 12 left after the last (64), 2 h 15 min
+     - 13,173 after the first, 0 at the end, 64 min
+   * - routed extraction before the ECO
+     - setup -70.1 ps (TNS -1,909 ps), hold -2.9 ps
+     - setup -108.5 ps, hold -2.9 ps
+   * - ECO on the routed database, physical part
+     - 80 cells new or resized, 160 nets routed again
+     - 1,306 cells, 2,605 nets
+
+Finding R1 is mended only in part. The gap between the global route's estimate and the routed
+extraction fell from 94 ps to 69.5 ps, against the 25 ps asked for, and the physical ECO changed 80
+cells instead of 1,306. The hold margin of 18 ps also holds at the tree stage, where it added 1,791
+hold buffers more than release 1.1's margin did, and the detailed route then needed twice as long and
+left 12 violations (metal spacing on M2 and M6 along the edges of ``u_tile_4`` and ``u_tile_8``, and
+four shorts of ``cand1_data`` pins with VDD on M4 at the west edge). The rest of the estimate's gap was
+not traced in this run; the global route's trial on release 1.1's database left about 23 ps of it on
+the load buses' parts, which ``bus_route.tcl`` moves onto M7 only for the detailed route.

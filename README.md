@@ -41,7 +41,7 @@ those of release 1.0 (run 27), item for item.
 | Vt mix | SLVT <= 25%, RVT >= 30% | RVT 78.9%, LVT 19.8%, SLVT 1.3% | RVT 82.4%, LVT 15.9%, SLVT 1.6% (24,201 cells); chip RVT 79.2%, SLVT 1.3% | `scripts/vt_mix.py`, `scripts/vt_insertion_report.sh` |
 | utilization, tile | 60% | 64.3% routed, 57% placed | | sign-off; run 8 |
 | tile aspect | near square | 1.00 (69.39 um) | | |
-| channels | <= 12 um, repeaters only | | 8 um; buffers (hold buffers included) and inverters only, placed and final | `scripts/check_floorplan.py` |
+| channels | <= 12 um, repeaters only | | 8 um; buffers and inverters only, placed and final (run 39; the check counted hold buffers as buffers then, and run 39 has none there) | `scripts/check_floorplan.py` |
 | die area | tile <= 4,900 um2, top <= 83,000 um2 | 69.39 x 69.39 um (4,815 um2) | 240.2 x 339.4 um (81,519 um2) | sign-off goals |
 | static IR drop | tile 1.0%, top 2.0% | 0.22% | 0.54% VDD, 0.87% VSS | sign-off ir |
 | power, workload at TT | | 1.408 mW | 25.67 mW (the twelve tiles' 16.89 mW included) | sign-off power |
@@ -55,21 +55,42 @@ those of release 1.0 (run 27), item for item.
 
 Release 1.1 is signed off at both levels: **SIGNOFF PASS** for `iso_tile` and `hallstatt_iso` in the
 `make signoff` of `940c056` (run 39), and again with `signoff run --release`. Both views compare with
-flat timing within the 1.0 ps tolerance at every pin and port, corner and mode.
+flat timing within the 1.0 ps tolerance at every pin and port, corner and mode. It is the release that
+the chip team holds until release 1.2's base is closed.
+
+Release 1.2 is in progress (below). Its base is not closed, and no figure of release 1.2 is signed off.
 
 Open points:
 
-- Hold inside the result FIFO needs about 90 ps of data delay at FF on its shift paths, since each entry's
-  clock passes its clock gate (98.7 ps at FF) and comes 90 ps after the launching register's; the flow
-  repairs it only on the routed RC, in the ECO on the routed database (1,306 cells new or resized in
-  run 39), so a change there costs an incremental route.
+- Release 1.2's base: the top's first build (run 40) left 12 detailed-route violations and read setup
+  -70.1 ps at SS on the routed extraction against -0.6 ps at global route (R1 asks for 25 ps); the tile
+  signs off (setup +5.4 ps, hold +8.9 ps, 9.5 ps of setup given away against release 1.1).
+- Hold inside the result FIFO: release 1.1 repairs it only in the ECO on the routed database (1,306
+  cells new or resized in run 39). Release 1.2's clock tree gives the slow gates of `u_result_fifo_0` a
+  buffer of their own (R2); on release 1.1's placement that left 16 of the 46 paths with hold buffers at
+  global route, and `u_result_fifo_1` is not mended.
 - Two mutants survive sign-off's draw at the top. `make test` proves that neither changes a port
   (`tests/formal/`, `doc/verification.rst`).
-- The channel check counts the library's hold buffers (`HB`) with the buffers that the plan admits in a
-  channel; since `e7a07bd` the ECO no longer uses them.
 - The views carry pessimism that a chip team pays: up to 7.5 ps of setup at SS into the tiles (3.7 to
   3.8 ps of it at the tiles' clock pins) and up to 25.9 ps of hold at SS at the top's handshake
   inputs (`doc/integration.rst`, "The views against flat timing").
+
+## Release 1.2 (in progress)
+
+Release 1.2 is a new base with spare cells at both levels, closed before routing, and the first change
+made on it in metal alone: the configuration registers reset to the planned physics setting
+(`inner_r2` 1, `outer_r2` 10, `rho` 6, `alpha` 26; were 1, 9, 0, 32). When it is closed, its base
+replaces release 1.1's masks. What stands now:
+
+| part | state |
+|---|---|
+| spares | 14 top clusters and 12 tile clusters of 16 RVT cells (`flow/*/spares.tcl`), checked for reach, kinds, ties and channels by `scripts/check_floorplan.py`, each check seen to fail on a broken copy |
+| change | `eco/reset_values.patch` (RTL, model, bench), applied by `make eco-sources` to a copy; bench 11 of 11, coverage 100%, mutants 29 of 30 and 19 of 20 on the copy, in `make test` |
+| patch plan | `scripts/eco_plan.py` finds 16 changed register bits of 3,613 on run 40's base netlist, each a set or clear by the reset |
+| metal ECO | `eco/metal_eco.tcl` (reset gates exchanged, spares mapped by slack and distance, incremental route from M2), `signoff/hallstatt_iso_eco.toml` with `[frozen]` against the base; exercised on release 1.1's routed top as far as the spares, not yet on a base |
+| manifest | `scripts/base_manifest.py` (tool versions, placed cells, GDS layers below V1 and M2); seen to fail on a DEF with one cell moved; no manifest is committed, since the base is not closed |
+| base | run 40 (`runs/25_release_1_2_base.rst`): tile signed off, top not closed |
+| findings | R1 in part (94 to 69.5 ps of estimate gap, 80 ECO cells instead of 1,306), R2 in part, R3 fixed, R4 proved; `doc/design_review.rst` |
 
 ## Release 1.1
 
