@@ -385,6 +385,23 @@ foreach entry [lsort -real -index 1 $waiting] {
     [join [lmap inst $used {$inst getName}] " "] $distance [dict get $bit slack]]
 }
 
+# REPORT
+set file [open $::env(ECO_REPORT) w]
+puts $file "Metal-only ECO: [llength $changes] register bits changed, $exchanged reset gate pairs exchanged,\
+  [dict size $touched] nets to route again"
+foreach line $report {
+  puts $file $line
+}
+set left [dict create]
+foreach cluster [dict keys $spares] {
+  foreach entry [dict get $spares $cluster] {
+    dict incr left [lindex $entry 0]
+  }
+}
+puts $file "Spare gates left: [join [lmap kind [lsort [dict keys $left]] {format %s:%d $kind [dict get $left $kind]}] {, }]"
+close $file
+puts [read [set file [open $::env(ECO_REPORT)]]][close $file]
+
 # ROUTE
 # The touched nets lose their wires and are routed again incrementally, from M2 upwards, so that M1 and the
 # cells stay as the base has them.
@@ -410,23 +427,6 @@ if {[check_antennas]} {
 if {[eco_unrouted $block]} {
   utl::error FLW 9408 "ECO: [eco_unrouted $block] nets are left without wires"
 }
-
-# REPORT
-set file [open $::env(ECO_REPORT) w]
-puts $file "Metal-only ECO: [llength $changes] register bits changed, $exchanged reset gate pairs exchanged,\
-  [dict size $touched] nets routed again"
-foreach line $report {
-  puts $file $line
-}
-set left [dict create]
-foreach cluster [dict keys $spares] {
-  foreach entry [dict get $spares $cluster] {
-    dict incr left [lindex $entry 0]
-  }
-}
-puts $file "Spare gates left: [join [lmap kind [lsort [dict keys $left]] {format %s:%d $kind [dict get $left $kind]}] {, }]"
-close $file
-puts [read [set file [open $::env(ECO_REPORT)]]][close $file]
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -86,6 +86,30 @@ extraction fell from 94 ps to 69.5 ps, against the 25 ps asked for, and the phys
 cells instead of 1,306. The hold margin of 18 ps also holds at the tree stage, where it added 1,791
 hold buffers more than release 1.1's margin did, and the detailed route then needed twice as long and
 left 12 violations (metal spacing on M2 and M6 along the edges of ``u_tile_4`` and ``u_tile_8``, and
-four shorts of ``cand1_data`` pins with VDD on M4 at the west edge). The rest of the estimate's gap was
-not traced in this run; the global route's trial on release 1.1's database left about 23 ps of it on
-the load buses' parts, which ``bus_route.tcl`` moves onto M7 only for the detailed route.
+four shorts of ``cand1_data`` pins with VDD on M4 at the west edge). 
+
+The rest of the estimate's gap is on the load buses. On the routed extraction before the ECO the 12
+worst setup endpoints are 10 tiles' ``load_data`` pins in the southern row (``u_tile_3``, ``u_tile_7``,
+``u_tile_11``, -49.0 to -70.1 ps) and two ``u_gather`` count registers. The worst path leaves
+``u_tower_input.g_band[1].data[23]`` with 193 ps of slew into 20.8 fF, and its inverter drives 22.0
+fF at 186 ps, before the north, spine and south repeaters:
+
+.. code-block:: text
+
+     Cap    Slew   Delay    Time   Description
+   20.78  193.07  146.77  693.70 ^ u_tower_input.g_band[1].data[23]$_DFF_P_/QN (SDFHx2_ASAP7_75t_R)
+   21.96  185.80  112.90  806.60 v _14429_/Y (INVx2_ASAP7_75t_R)
+    3.19   22.95   87.15  893.75 v wire3333/Y (BUFx3_ASAP7_75t_L)
+   18.85   63.88   38.49  932.24 v repeater_north_10206/Y (BUFx4f_ASAP7_75t_R)
+    5.90   28.19   94.93 1027.17 v wire12117/Y (BUFx3_ASAP7_75t_L)
+    5.22   22.08   41.31 1068.48 v repeater_spine_10206/Y (BUFx4f_ASAP7_75t_R)
+   19.69   14.13   36.60 1105.09 v load_slew11711/Y (BUFx16f_ASAP7_75t_R)
+    1.85   16.83   93.45 1198.54 v repeater_south_10206/Y (BUFx4f_ASAP7_75t_R)
+                         -70.05   slack (VIOLATED)
+
+``bus_route.tcl`` sends the buses' parts up to their M7 columns over the tiles for the detailed route
+only, and on release 1.1's database those parts were routed 28.5 mm long against 9.3 mm in the global
+route's guides. The estimate therefore sees about a third of their load, and repair sizes the strip's
+drivers for it. The fix that follows from this is the one made for the tile clocks: the global route
+of the load buses' parts replaced by their planned M7 route before the stage's repair. It was not made
+in this run.
