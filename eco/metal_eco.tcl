@@ -405,6 +405,7 @@ puts [read [set file [open $::env(ECO_REPORT)]]][close $file]
 # ROUTE
 # The touched nets lose their wires and are routed again incrementally, from M2 upwards, so that M1 and the
 # cells stay as the base has them.
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
@@ -413,8 +414,7 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental -allow_congestion
 eco_clear_rules $block
-set route_args [list -bottom_routing_layer M2 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
 eco_detailed_route $block $route_args
 set markers [eco_route_markers $::env(REPORTS_DIR)/6_0_eco_drc.rpt]

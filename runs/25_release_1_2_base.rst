@@ -78,8 +78,9 @@ The top
      - setup -70.1 ps (TNS -1,909 ps), hold -2.9 ps
      - setup -108.5 ps, hold -2.9 ps
    * - ECO on the routed database, physical part
-     - 80 cells new or resized, 160 nets routed again
-     - 1,306 cells, 2,605 nets
+     - 80 cells new or resized, 160 nets routed again; the incremental route kept 10 of the detailed
+       route's violations, and the stage stopped (``FLW-9180``), so the top has no final database
+     - 1,306 cells, 2,605 nets, 0 markers
 
 Finding R1 is mended only in part. The gap between the global route's estimate and the routed
 extraction fell from 94 ps to 69.5 ps, against the 25 ps asked for, and the physical ECO changed 80
@@ -113,3 +114,40 @@ route's guides. The estimate therefore sees about a third of their load, and rep
 drivers for it. The fix that follows from this is the one made for the tile clocks: the global route
 of the load buses' parts replaced by their planned M7 route before the stage's repair. It was not made
 in this run.
+
+The metal-only ECO, as a trial on the routed top
+------------------------------------------------
+
+With no final top, ``eco/metal_eco.tcl`` was tried on run 40's routed top before the fill stage's ECO
+(``5_2_route_named.odb``, its extraction and constraints), with the plan that ``make eco-plan`` wrote
+from run 40's base netlist and the patched RTL (16 changed bits of 3,613 registers). The trial is not
+the release's ECO: that starts from the closed base's final database.
+
+.. code-block:: text
+
+   Metal-only ECO: 16 register bits changed, 1 reset gate pairs exchanged, 50 nets to route again
+   u_config.alpha[4]            exchanged  _15913_                  with u_config.alpha[5]         2.7 um  base slack   530.3 ps
+   u_config.alpha[5]            exchanged  _15914_                  with u_config.alpha[4]         3.6 um  base slack   437.7 ps
+   u_config.pending_outer_r2[1] set   on spare_config_0_or2_0                2.4 um  base slack   381.5 ps
+   u_config.pending_outer_r2[0] clear on spare_config_0_and2_0               2.2 um  base slack   384.2 ps
+   u_config.pending_rho[1]      set   on spare_config_0_ao22_0               2.6 um  base slack   408.3 ps
+   u_config.pending_rho[2]      set   on spare_config_0_inv_0 spare_config_0_nand2_1    3.4 um  base slack   408.4 ps
+   u_config.outer_r2[0]         clear on spare_config_0_inv_1 spare_config_0_nor2_1    1.7 um  base slack   411.8 ps
+   u_config.pending_alpha[4]    set   on spare_spine_0_or2_0                11.1 um  base slack   412.3 ps
+   u_config.pending_alpha[1]    set   on spare_spine_0_ao22_0               10.9 um  base slack   414.4 ps
+   u_config.pending_alpha[3]    set   on spare_spine_0_inv_1 spare_spine_0_nand2_1   11.1 um  base slack   415.5 ps
+   u_config.pending_alpha[5]    clear on spare_spine_0_and2_0               10.6 um  base slack   470.9 ps
+   u_config.rho[2]              set   on spare_config_1_or2_0                0.5 um  base slack   508.2 ps
+   u_config.rho[1]              set   on spare_config_1_ao22_0               0.7 um  base slack   511.0 ps
+   u_config.alpha[3]            set   on spare_spine_0_inv_0 spare_spine_0_nand2_0   17.2 um  base slack   537.2 ps
+   u_config.alpha[1]            set   on spare_spine_1_or2_0                22.9 um  base slack   538.0 ps
+   u_config.outer_r2[1]         set   on spare_spine_1_ao22_0               26.8 um  base slack   552.8 ps
+   Spare gates left: and2:12, ao22:10, aoi21:14, buf:14, inv:24, nand2:39, nor2:41, oai21:14, or2:10, xor2:14
+
+Only ``alpha`` bits 5 and 4 of the active set had separate reset gates to exchange. In this netlist the
+D input of ``outer_r2`` bit 0 or 1 is not a two-input gate of its data and the reset alone, so both
+bits took spares, and the change used 14 bits' worth of spare functions (18 gates) against the 12 that
+the plan counted. The two configuration clusters served 7 bits, and the rest went to the spine's first
+two clusters, up to 26.8 um away. The base's slack on these paths is 380 to 550 ps at SS, so distance
+did not bind. The trial's first attempt stopped at the detailed route's deprecated layer options
+(``DRT-0509``), and the script now sets the routing layers with ``set_routing_layers``.

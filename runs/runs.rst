@@ -477,9 +477,9 @@ the figure was not taken at that stage.
    * - 40
      - both, release 1.2's base with spares, ``make tile-final tile-abstract`` then ``make top-final`` in
        the main checkout (8 threads)
-     - tile: SIGNOFF PASS (28 passed); top: detailed route ended with 12 violations, the fill stage's ECO
-       then ran on it (routed extraction before it: setup -70.1 ps, hold -2.9 ps; 80 cells new or
-       resized)
+     - tile: SIGNOFF PASS (28 passed); top: detailed route ended with 12 violations, and the fill stage's
+       ECO (routed extraction before it: setup -70.1 ps, hold -2.9 ps; 80 cells new or resized) stopped
+       with 10 markers left (FLW-9180), so no final top
      - +5.4 ps (tile, SS); top -0.6 ps at global route, -70.1 ps routed before the ECO
      - -1,909 ps (top, routed before the ECO)
      - +8.9 ps (tile, FF); top -2.9 ps routed before the ECO
