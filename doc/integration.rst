@@ -764,6 +764,13 @@ alone (design plan, Spare cells and Metal-only changes). Each cluster holds 3 ``
      - a 3 by 3 grid (``spare_grid_*``) and 3 over the mask and adder tree (``spare_logic_*``)
      - 180, 12
 
+.. figure:: images/hallstatt_iso_spares.png
+   :width: 60%
+
+   The top's spare clusters in run 40's placement (green): six on the strip, six on the spine and the
+   two configuration clusters at its west end. Drawn by ``flow/hallstatt_iso/save_image.tcl`` with
+   ``IMAGE_MARKS=1``, which also marks the metal-only ECO's new nets.
+
 These are the counts of run 40's base, before any change. The first change, release 1.2's reset
 values, is planned to give 12 register bits a spare function each (one gate, or a NAND2 or NOR2 with
 an inverter), from the clusters nearest the configuration registers, and to exchange the base's own
