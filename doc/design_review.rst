@@ -410,7 +410,7 @@ which the base must answer because a metal-only change cannot.
        route's guides send them over it on M7 (80 um), so the estimate timed
        those clock pins 64 to 111 ps late with 232 ps of slew, and the tile's
        view gave 56 ps more setup credit. Their global route is replaced by the
-       planned one before the stage's repair (``tile_clock_segments.tcl``), and
+       planned one before the stage's repair (``planned_segments.tcl``), and
        hold is repaired to 18 ps at global route, the routed ECO's 16 ps and the
        2 ps by which hold drops once extracted. Layer RC (1.8% in capacitance)
        and detours (0.2% in length) were measured and are not causes.

@@ -82,8 +82,8 @@ export CAP_MARGIN = 20
 # branches of the result FIFOs on M6 and still had overflow after 18 iterations (record 08). The long runs of
 # the top's branch are moved onto M6 and M7 in the detailed route's guides instead.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/hallstatt_iso/post_grt.tcl
-# The global route's repair runs in post_grt.tcl instead, once the outer tiles' clock nets have the M7 route
-# that the detailed route gives them. On their detour, run 39's global route read setup 94 ps better than
+# The global route's repair runs in post_grt.tcl instead, once the outer tiles' clock nets and the load buses'
+# parts have the M7 route that the detailed route gives them. On their detour, run 39's global route read setup 94 ps better than
 # the routed extraction (-14.6 against -108.5 ps).
 export SKIP_INCREMENTAL_REPAIR = 1
 # The outer tiles' clock nets and the load buses' parts are guided over the tiles on M7 (bus_route.tcl).

@@ -1,20 +1,21 @@
-# REPAIR ON THE PLANNED TILE CLOCKS
+# REPAIR ON THE PLANNED ROUTES
 # The stage's own repair is skipped (SKIP_INCREMENTAL_REPAIR) and runs here, after the outer tiles' clock
-# nets have their planned M7 route. They are planned again after every incremental route, because the
-# router takes a net back onto its detour once placement moves one of its pins.
-source [file join [file dirname [info script]] tile_clock_segments.tcl]
+# nets and the load buses' parts have their planned M7 route. They are planned again after every
+# incremental route, because the router takes a net back onto its detour once placement moves one of its
+# pins.
+source [file join [file dirname [info script]] planned_segments.tcl]
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-source [file join [file dirname [info script]] tile_clock_segments.tcl]
+source [file join [file dirname [info script]] planned_segments.tcl]
 estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-source [file join [file dirname [info script]] tile_clock_segments.tcl]
+source [file join [file dirname [info script]] planned_segments.tcl]
 
 # ELECTRICAL REPAIR AFTER TIMING REPAIR
 # The global route stage repairs slew and load before it repairs timing, and the hold buffers and resizing
@@ -26,7 +27,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-source [file join [file dirname [info script]] tile_clock_segments.tcl]
+source [file join [file dirname [info script]] planned_segments.tcl]
 global_connect
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators

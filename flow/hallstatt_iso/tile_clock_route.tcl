@@ -11,7 +11,7 @@ foreach net [$block getNets] {
     if {![string match u_tile_*_clock [$net getName]]} {
         continue
     }
-    # A net that the global route stage gave its planned M7 run (tile_clock_segments.tcl) keeps its guides.
+    # A net that the global route stage gave its planned M7 run (planned_segments.tcl) keeps its guides.
     if {[lsearch -exact [lmap guide [$net getGuides] {[$guide getLayer] getName}] M7] >= 0} {
         incr planned
         continue
