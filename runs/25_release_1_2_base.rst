@@ -151,3 +151,41 @@ the plan counted. The two configuration clusters served 7 bits, and the rest wen
 two clusters, up to 26.8 um away. The base's slack on these paths is 380 to 550 ps at SS, so distance
 did not bind. The trial's first attempt stopped at the detailed route's deprecated layer options
 (``DRT-0509``), and the script now sets the routing layers with ``set_routing_layers``.
+
+After run 40: the load buses planned in the estimate
+----------------------------------------------------
+
+``53b8ac5`` gives the load buses' parts their planned M7 column route in the global route stage, as
+the outer tiles' clock nets have theirs, with the column choice that ``bus_route.tcl`` uses for the
+detailed route's guides (now shared in ``bus_columns.tcl``). It was tried on the global route stage
+alone, from a copy of run 40's ``4_cts.odb`` at 4 threads; nothing was routed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route stage
+     - run 40
+     - with ``53b8ac5``
+   * - electrical repair
+     - 1,193 buffers on 1,030 nets
+     - 367 buffers on 209 nets
+   * - timing repair
+     - 7 buffers, 128 resized
+     - 5 buffers, 96 resized
+   * - hold buffers
+     - 269
+     - 268
+   * - setup, hold at the stage's end
+     - -0.57 ps, +17.96 ps
+     - -0.80 ps, +17.93 ps
+   * - run 40's 10 worst routed tile load pins, at global route
+     - +2.9 to +24.1 ps
+     - +40.7 ps or more
+
+On run 40's own global route, read against its routed extraction without repair, the replacement
+closes none of the gap (the worst 200 endpoints 29.1 ps optimistic on average before, 31.3 ps after).
+The planned parts themselves now read close to their routed capacitance (4,531 fF planned, 4,351 fF
+extracted, 5,109 fF on the global route). The optimism lies in the halves of parts that repair split
+off without a tile pin, which keep their global route in the column channels and were routed 19% above
+their estimate (46.3 pF against 38.9 pF over the nets above 8 fF). Whether the change closes R1 is
+therefore open until a routed run.
