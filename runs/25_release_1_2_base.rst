@@ -152,6 +152,14 @@ two clusters, up to 26.8 um away. The base's slack on these paths is 380 to 550 
 did not bind. The trial's first attempt stopped at the detailed route's deprecated layer options
 (``DRT-0509``), and the script now sets the routing layers with ``set_routing_layers``.
 
+Its second attempt routed the 50 touched nets again (the router's first iteration found 183
+violations over the design) and ended after its last iteration with 10 markers, so the script stopped
+(``FLW-9406``) and wrote no database. Every one of the 10 is on a net of the base along the edges of
+``u_tile_4`` and ``u_tile_8`` (``net3359``, ``net4493``, ``net3824``, ``load_data[179]``,
+``load_data[363]``, ``load_data[375]``), the same nets as the fill stage's ECO left, and none is on a
+net that the change touched. The ECO's own nets therefore routed clean on this database; a base with
+no violation is needed to see the whole script through.
+
 After run 40: the load buses planned in the estimate
 ----------------------------------------------------
 

@@ -87,7 +87,7 @@ replaces release 1.1's masks. What stands now:
 | spares | 14 top clusters and 12 tile clusters of 16 RVT cells (`flow/*/spares.tcl`), checked for reach, kinds, ties and channels by `scripts/check_floorplan.py`, each check seen to fail on a broken copy |
 | change | `eco/reset_values.patch` (RTL, model, bench), applied by `make eco-sources` to a copy; bench 11 of 11, coverage 100%, mutants 29 of 30 and 19 of 20 on the copy, in `make test` |
 | patch plan | `scripts/eco_plan.py` finds 16 changed register bits of 3,613 on run 40's base netlist, each a set or clear by the reset |
-| metal ECO | `eco/metal_eco.tcl` (reset gates exchanged, spares mapped by slack and distance, incremental route from M2), `signoff/hallstatt_iso_eco.toml` with `[frozen]` against the base; tried on run 40's routed top (not a closed base): one pair of reset gates exchanged (`alpha` 5 and 4), 14 bits on 18 spare gates within 0.5 to 26.8 um, 7 of them in the configuration clusters; not signed off, and no equivalence run |
+| metal ECO | `eco/metal_eco.tcl` (reset gates exchanged, spares mapped by slack and distance, incremental route from M2), `signoff/hallstatt_iso_eco.toml` with `[frozen]` against the base; tried on run 40's routed top (not a closed base): one pair of reset gates exchanged (`alpha` 5 and 4), 14 bits on 18 spare gates within 0.5 to 26.8 um, 7 of them in the configuration clusters; its route left only the base's own 10 markers, so it stopped; not signed off, and no equivalence run |
 | manifest | `scripts/base_manifest.py` (tool versions, placed cells, GDS layers below V1 and M2); seen to fail on a DEF with one cell moved; no manifest is committed, since the base is not closed |
 | base | run 40 (`runs/25_release_1_2_base.rst`): tile signed off, top not closed |
 | findings | R1 in part (94 to 69.5 ps of estimate gap in run 40, 80 ECO cells instead of 1,306; `53b8ac5` also plans the load buses' M7 route in the estimate, tried at global route only), R2 in part, R3 fixed, R4 proved; `doc/design_review.rst` |
