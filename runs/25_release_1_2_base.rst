@@ -87,7 +87,8 @@ extraction fell from 94 ps to 69.5 ps, against the 25 ps asked for, and the phys
 cells instead of 1,306. The hold margin of 18 ps also holds at the tree stage, where it added 1,791
 hold buffers more than release 1.1's margin did, and the detailed route then needed twice as long and
 left 12 violations (metal spacing on M2 and M6 along the edges of ``u_tile_4`` and ``u_tile_8``, and
-four shorts of ``cand1_data`` pins with VDD on M4 at the west edge). 
+four shorts of ``cand1_data`` pins with VDD on M4 at the west edge). Whether the extra buffers, or the
+timing-driven placement's larger growth (+11.94% against +3.91%), caused that was not traced. 
 
 The rest of the estimate's gap is on the load buses. On the routed extraction before the ECO the 12
 worst setup endpoints are 10 tiles' ``load_data`` pins in the southern row (``u_tile_3``, ``u_tile_7``,
