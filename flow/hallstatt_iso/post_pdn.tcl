@@ -8,3 +8,5 @@ foreach obstruction [$block getObstructions] {
     }
 }
 puts "Removed $removed temporary strap obstructions"
+
+source [file join [file dirname [info script]] tile_edges.tcl]
