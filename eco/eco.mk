@@ -8,13 +8,18 @@ METAL_RESULTS = $(TOP_WORK)/results/asap7/hallstatt_iso/eco
 METAL_PLAN = $(METAL_WORK)/plan.txt
 METAL_REPORT = $(METAL_WORK)/metal_eco.txt
 METAL_SLACK = $(METAL_WORK)/metal_eco_slack.txt
+METAL_USED_SPARES = $(METAL_WORK)/used_spares.txt
 METAL_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*)
 BASE_MANIFEST = base/manifest.json
-BASE_DATABASES = iso_tile=$(TILE_RESULTS)/6_final.def,$(TILE_RESULTS)/6_final.gds \
+BASE_DATABASES = iso_tile=$(TILE_RESULTS)/6_final.def,$(TILE_RESULTS)/6_final.gds,all \
 	hallstatt_iso=$(TOP_RESULTS)/6_final.def,$(TOP_RESULTS)/6_final.gds
 
+# The change is made once the base is closed and has its manifest; until then the release is the base.
+METAL_ACTIVE = $(if $(wildcard $(BASE_MANIFEST)),$(METAL_PATCHES))
+TOP_RELEASE_RESULTS = $(if $(METAL_ACTIVE),$(METAL_RESULTS),$(TOP_RESULTS))
+
 eco_flow = $(top_flow) FLOW_VARIANT=eco PROJECT_FLOW=$(abspath flow) ECO_PLAN=$(abspath $(METAL_PLAN)) \
-	ECO_REPORT=$(abspath $(METAL_REPORT))
+	ECO_REPORT=$(abspath $(METAL_REPORT)) ECO_USED_SPARES=$(abspath $(METAL_USED_SPARES))
 
 # STAMPS
 METAL_SOURCES_STAMP := $(call stamp,$(METAL_STAMPS)/sources,$(TOP_CONFIG),,$(METAL_PATCHES) $(TOP_RTL) \

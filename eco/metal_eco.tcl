@@ -304,6 +304,7 @@ set ways {
 }
 
 # Bits with the least slack choose first, each the nearest cluster that holds a way.
+set spares_used {}
 set waiting {}
 foreach name [dict keys $bits] {
   if {![dict exists [dict get $bits $name] done]} {
@@ -380,6 +381,7 @@ foreach entry [lsort -real -index 1 $waiting] {
     }
   }
   lappend used $gate
+  lappend spares_used {*}$used
   reconnect [dict get $bit d] [output_net $gate]
   lappend report [format "%-28s %-5s on %-32s %6.1f um  base slack %7.1f ps" $name [dict get $bit kind] \
     [join [lmap inst $used {$inst getName}] " "] $distance [dict get $bit slack]]
@@ -401,6 +403,13 @@ foreach cluster [dict keys $spares] {
 puts $file "Spare gates left: [join [lmap kind [lsort [dict keys $left]] {format %s:%d $kind [dict get $left $kind]}] {, }]"
 close $file
 puts [read [set file [open $::env(ECO_REPORT)]]][close $file]
+# The spare cells now in use, one a line, for the floorplan check of the changed top.
+set file [open $::env(ECO_USED_SPARES) w]
+puts $file "# spare cells used by the metal-only ECO"
+foreach inst $spares_used {
+  puts $file [$inst getName]
+}
+close $file
 
 # ROUTE
 # The touched nets lose their wires and are routed again incrementally, from M2 upwards, so that M1 and the

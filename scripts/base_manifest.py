@@ -1,9 +1,11 @@
 """Write or check the manifest of a closed base: tool versions, placed cells and the GDS layers up to M1.
 
-    $PYTHON_EXE scripts/base_manifest.py write MANIFEST LEVEL=DEF,GDS [LEVEL=DEF,GDS ...]
-    $PYTHON_EXE scripts/base_manifest.py check MANIFEST LEVEL=DEF,GDS [LEVEL=DEF,GDS ...]
+    $PYTHON_EXE scripts/base_manifest.py write MANIFEST LEVEL=DEF,GDS[,all] [LEVEL=DEF,GDS[,all] ...]
+    $PYTHON_EXE scripts/base_manifest.py check MANIFEST LEVEL=DEF,GDS[,all] [LEVEL=DEF,GDS[,all] ...]
 
-check prints every difference and exits 1 on any. The Python must have the klayout module.
+A level given with ",all" has every GDS layer in its manifest: a level that the change leaves whole. The
+others have the layers up to and including M1. check prints every difference and exits 1 on any. The
+Python must have the klayout module.
 """
 
 import hashlib
@@ -53,14 +55,14 @@ def placed_cells(def_path):
     return {"count": len(rows), "sha256": hashlib.sha256("\n".join(rows).encode()).hexdigest()}
 
 
-def layer_digests(gds_path):
+def layer_digests(gds_path, every_layer):
     """A digest for each base layer, over every cell that holds it: its own shapes and its placements."""
     layout = kdb.Layout()
     layout.read(gds_path)
     digests = {}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        if info.layer in UPPER_LAYERS:
+        if info.layer in UPPER_LAYERS and not every_layer:
             continue
         digest = hashlib.sha256()
         shapes = 0
@@ -83,8 +85,9 @@ def layer_digests(gds_path):
 
 def manifest(levels):
     result = {"generated_by": "scripts/base_manifest.py from the closed base", "tools": tool_versions(), "levels": {}}
-    for level, (def_path, gds_path) in levels.items():
-        result["levels"][level] = {"cells": placed_cells(def_path), "layers": layer_digests(gds_path)}
+    for level, (def_path, gds_path, every_layer) in levels.items():
+        result["levels"][level] = {"cells": placed_cells(def_path), "layers": layer_digests(gds_path, every_layer),
+                                   "kept": "every layer" if every_layer else "up to and including M1"}
     return result
 
 
@@ -110,10 +113,11 @@ def main():
     levels = {}
     for argument in sys.argv[3:]:
         level, _, files = argument.partition("=")
-        def_path, _, gds_path = files.partition(",")
-        if not level or not def_path or not gds_path:
+        def_path, _, rest = files.partition(",")
+        gds_path, _, scope = rest.partition(",")
+        if not level or not def_path or not gds_path or scope not in ("", "all"):
             sys.exit(f"base_manifest: cannot read {argument}")
-        levels[level] = (def_path, gds_path)
+        levels[level] = (def_path, gds_path, scope == "all")
     found = manifest(levels)
     if action == "write":
         with open(manifest_path, "w") as handle:
