@@ -406,6 +406,14 @@ through the channels. Their query and gather registers sit in the spine opposite
 their column, so their hops are a tile pitch (about 76 um) longer than the inner
 tiles', up to about 200 um.
 
+The tile's abstract covers M1 to M6 with one obstruction each, which stops short
+of the tile's outline by the margin around its core: 0.277 um at the west and
+east edges and 0.985 um at the north edge. The top closes those strips on the
+same layers with obstructions of its own (``flow/hallstatt_iso/tile_edges.tcl``),
+since a wire there runs beside the tile's obstruction without room for its
+spacing. The tile's signal pins all lie on its south edge, within the
+obstruction's span, and a strip that would cover one stops the floorplan.
+
 Load buses
 ~~~~~~~~~~
 
@@ -875,7 +883,8 @@ release 1.2's base replaces release 1.1's masks. Its manifest, written by
 - the tool versions
 - a digest of every placed cell (name, master, location, orientation) of each
   level
-- a digest of each GDS layer up to and including M1
+- a digest of each GDS layer of the top up to and including M1, and of every
+  layer of the tile, which the change leaves whole
 
 ``make signoff`` rebuilds the base from its revision and compares it with the
 manifest before the ECO, and fails on a difference. The ECO's metal then lands
@@ -944,6 +953,11 @@ with the top's limits and the base's modes, macros and scan settings.
 - ``[frozen]`` compares the final layout with the base's final database
   (``base_layers``, ``placement``, ``pins``, ``pin_order``, ``outline``, and
   layer M1). Its goals hold cells added, removed, resized and moved to none.
+- The tile is not changed, so its final database is its base. Sign-off's
+  ``[frozen]`` refuses a start that is the final layout itself ("frozen.start is
+  the final layout itself"), so ``signoff/iso_tile.toml`` has no ``[frozen]``
+  section; the manifest's digest of every cell and every layer of the tile
+  holds it instead.
 - Sign-off's ``equiv`` check compares the ECO'd netlist with the new RTL's
   synthesis, with the tiles as black boxes and scan held off. The same check
   against the base netlist must fail, and is run once and recorded.

@@ -32,12 +32,13 @@ METAL_ROUTE_STAMP := $(call stamp,$(METAL_STAMPS)/route,$(TOP_CONFIG),,$(METAL_P
 	eco/metal_eco.tcl eco/eco_slack.tcl flow/hallstatt_iso/eco_procs.tcl)
 METAL_FINAL_STAMP := $(call stamp,$(METAL_STAMPS)/final,$(TOP_CONFIG),final,$(METAL_ROUTE_STAMP))
 
-.PHONY: eco-sources eco-synth eco-plan eco eco-final base-manifest base-check
+.PHONY: eco-sources eco-synth eco-plan eco eco-final eco-image base-manifest base-check
 eco-sources: $(METAL_SOURCES)/rtl/iso_config.sv
 eco-synth: $(METAL_SYNTH_RESULTS)/1_2_yosys.v
 eco-plan: $(METAL_PLAN)
 eco: $(METAL_RESULTS)/6_1_fill.odb
 eco-final: $(METAL_RESULTS)/6_final.gds
+eco-image: $(METAL_WORK)/images/hallstatt_iso_eco.png
 
 # SOURCES
 # The change's RTL and tests are patches of a copy, so the base's own sources stay as they are.
@@ -73,6 +74,13 @@ $(METAL_RESULTS)/6_final.gds: $(METAL_FINAL_STAMP) | $(METAL_RESULTS)/6_1_fill.o
 	$(eco_flow) RUN_SCRIPT=$(abspath eco/eco_slack.tcl) RUN_LOG_NAME_STEM=6_2_eco_slack ECO_SLACK=$(abspath $(METAL_SLACK)) run
 
 $(METAL_RESULTS)/6_final.odb: | $(METAL_RESULTS)/6_final.gds ;
+
+# PICTURE
+# The changed top, routed, with the spare clusters in one colour and the change's new nets in another.
+$(METAL_WORK)/images/hallstatt_iso_eco.png: $(METAL_FINAL_STAMP) flow/hallstatt_iso/save_image.tcl | $(METAL_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	IMAGE_DB=$| IMAGE_FILE=$@ IMAGE_WIDTH=900 IMAGE_ROUTING=1 IMAGE_MARKS=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) \
+		-no_init -gui -exit flow/hallstatt_iso/save_image.tcl
 
 # BASE MANIFEST
 # Written once, when the base is closed, and compared with every rebuilt base before the change is made.
