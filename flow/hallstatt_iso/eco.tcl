@@ -8,6 +8,29 @@
 # nets at every cell it swaps (78 nets in run 17), and are then made here on the database as routed.
 source [file join [file dirname [info script]] eco_procs.tcl]
 
+# TILE EDGE STRIPS
+# The floorplan closes each tile's edge strips to the top's wires (tile_edges.tcl) for the global and
+# detailed routes. On the routed top they add nothing but markers of wires outside a tile, beside an
+# obstruction that is no metal: the tile's own shapes lie behind its abstract's obstruction, 0.277 um
+# further in at the west and east edges and 0.985 um at the north edge. In run 41 the detailed route's
+# markers at its fifth iteration lay along the tiles' edges, against these strips. The ECO's incremental
+# route and every later session therefore check the wires against the tile's abstract alone.
+set block [ord::get_db_block]
+set outlines [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set strips 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    foreach outline $outlines {
+        if {[$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax] && [$box yMin] >= [$outline yMin] &&
+            [$box yMax] <= [$outline yMax]} {
+            odb::dbObstruction_destroy $obstruction
+            incr strips
+            break
+        }
+    }
+}
+utl::info FLW 9504 "Tile edge strips opened again after the detailed route: $strips"
+
 # NAMES
 # The clock tree stage names each register leaf's buffer after its net (clk_core_top_leaf_N and its net
 # of the same name). The netlist then declares a wire and a cell of one name, which Yosys refuses, and a
