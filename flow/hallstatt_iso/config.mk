@@ -70,6 +70,8 @@ export POST_CTS_TCL = $(PROJECT)/flow/hallstatt_iso/post_cts.tcl
 # from the global route's parasitics to the routed extraction. At 10 ps, 1,212 endpoints (1,114 of them scan
 # inputs) left global route between 10 and 16 ps, and the routed ECO of run 39 buffered them after routing.
 export HOLD_SLACK_MARGIN = 18
+# The input ports but the tower's are repaired to release 1.1's margin (post_cts.tcl, PORT HOLD MARGIN).
+export PORT_HOLD_MARGIN = 10
 export STRIP_HOLD_MARGIN = 25
 # Repair at global route left 98 ps of setup and 387 slew misses for the routed layout, nearly all on the
 # strip-to-tile buses, whose detailed routes read longer than their global routes. A setup margin of 40 ps

@@ -1,0 +1,101 @@
+Run 41: release 1.2's base, the top with the tile edge strips closed
+====================================================================
+
+Run 41 builds the top of release 1.2's base again, from the floorplan on, with two changes against
+run 40: the load buses' planned M7 route in the global route's estimate (``53b8ac5``, tried at global
+route only after run 40) and each tile's edge strips closed to the top's wires
+(``flow/hallstatt_iso/tile_edges.tcl``). The tile is run 40's, signed off there. It ran as ``make
+top-final``, 8 threads, in the main checkout, with synthesis kept from run 40 (its stamp unchanged).
+
+Why the strips
+--------------
+
+Each of run 40's 12 detailed-route markers lay inside a tile's outline: 0.26 um inside the west edge of
+``u_tile_4`` on M2, inside the west edge of ``u_tile_8`` on M6, inside the east edges of ``u_tile_8``
+(M2) and ``u_tile_6`` (M6, a short). The tile's abstract covers M1 to M6 with one obstruction each,
+which stops 0.277 um short of the outline at the west and east edges and 0.985 um at the north edge, so
+the routers took those strips for free tracks, and a wire there had no room for its spacing to the
+obstruction. The detailed route spent its iterations 5 to 64 (about 55 of its 135 minutes) on them.
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+        srcs: inst:u_tile_4 net:net3359
+        bbox = (85.7030, 272.4210) - (85.7170, 272.4390) on Layer M2      (u_tile_4 from x 85.440)
+
+The floorplan stage now puts obstructions of the top over those strips on M1 to M6 (216 of them).
+
+The first attempt
+-----------------
+
+The first attempt's detailed route reported 90 markers after its fifth iteration, 39 of them against the
+new strips. 24 of those were the outermost signal pins of each tile on M5, which stand 11 nm from the
+west and east strips: a marker that no routing mends. The run was stopped there, and the strips now end
+0.3 um short of each signal pin on their layer (``70dcc52``).
+
+.. code-block:: text
+
+   Metal Spacing    bbox = (8.3410, 252.7200) - (8.3520, 253.0200) on Layer M5     (u_tile_0's first pin)
+
+The second attempt
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 41
+     - run 40
+   * - timing-driven placement
+     - +10.26% area (6.43% routability inflation, 3.83% timing-driven)
+     - +11.94% (8.21% and 3.73%)
+   * - hold buffers after the tree (margin 18 ps)
+     - 3,351
+     - 3,363
+   * - global route
+     - load buses' parts on their planned M7 route (1,919); 370 buffers on 214 nets, 109 hold buffers;
+       setup +0.73 ps, hold +18.02 ps
+     - 1,193 buffers on 1,030 nets, 269 hold buffers; setup -0.57 ps, hold +17.96 ps
+   * - detailed route, markers after iterations 0 to 8
+     - 19,167, 2,709, 1,506, 232, 95, 83, 80, 80
+     - 19,171, 2,821, 2,180, 146, 74, 66, 66, 34
+
+The placement grew 1.7 points less, all of it in the routability inflation, and the detailed route's
+first iterations took as long as run 40's, so the growth does not explain their length. After the fifth iteration the 83 markers were of three kinds:
+
+- 35 against the strips, of wires outside the tiles' outlines: M2, M4 and M6 ends beside the west edge
+  of ``u_tile_0`` (x 8.003 to 8.064) and of ``u_tile_4`` (x 85.379 to 85.440), and beside the east
+  edge of ``u_tile_0`` (x 77.454). A strip that starts at the outline takes the outline's own tracks
+  from the channels beside it, which the tile's abstract left free.
+- 25 shorts and spacing markers of the candidate lanes' input pins (``cand0_data``, ``cand1_data``,
+  ``cand0_valid``) on M3 and M4 at the west edge of the spine (x 0.44 to 0.54, y 158 to 173), against
+  the via stack of the spine's first VDD strap on M5 (x 0.432 to 0.552). Run 40 left four of them.
+- a few shorts on M7 between load bus wires over ``u_tile_8`` and ``u_tile_4``.
+
+The routed ECO of the fill stage now opens the strips again before its incremental route
+(``flow/hallstatt_iso/eco.tcl``): they hold no metal, and the wires are then checked against the tiles'
+abstracts, whose obstructions lie 0.277 um further in.
+
+The west edge of the spine
+--------------------------
+
+Within 4 um of the west edge between the tile rows (y 156 to 175) the global-routed top holds 271 hold
+buffers and 49 input buffers, against release 1.1's 186 and 42 (run 39's build, same stage). The hold
+margin of 18 ps also applies to the input ports, and their hold buffers sit at the pins, beside the
+strap. A trial of the tree stage on run 41's placement, with the input ports (all but the tower ports,
+which carry the strip's own margin) repaired at release 1.1's 10 ps by a flow-only minimum input delay
+of 8 ps, inserted 2,544 hold buffers instead of 3,351; near the west edge it left 245 instead of 259.
+The port margin therefore explains most of the growth of hold buffers since release 1.1 but not the
+crowding at the west edge, which is not traced further here.
+
+Finding R2 on run 40's routed top
+---------------------------------
+
+Read on run 40's routed database and its extraction before the ECO, in ``shift`` at FF, the 1,084 scan
+inputs of the two result FIFOs' registers see their capturing clock at most 19.6 ps after the launching
+register's (``u_result_fifo_0``; 15.0 ps in ``u_result_fifo_1``), against about 90 ps in release 1.1,
+and the worst hold slack among them is +14.2 ps. 844 of them are driven by a hold buffer, from the
+tree stage's repair at 18 ps of margin, which reaches scan hops whatever their skew. The runs therefore
+do not show the FIFO's paths meeting hold without hold buffers, as finding R2 asks. The figures come from
+a script in the run's scratch folder (OpenSTA, ``find_timing_paths`` to each ``SI`` pin), which is not in
+the repository.
