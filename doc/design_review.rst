@@ -413,9 +413,15 @@ which the base must answer because a metal-only change cannot.
        planned one before the stage's repair (``planned_segments.tcl``), and
        hold is repaired to 18 ps at global route, the routed ECO's 16 ps and the
        2 ps by which hold drops once extracted. Layer RC (1.8% in capacitance)
-       and detours (0.2% in length) were measured and are not causes.
+       and detours (0.2% in length) were measured and are not causes. The load
+       buses' parts, which the detailed route also sends over the tiles on M7,
+       get their planned column route in the estimate as well
+       (``bus_columns.tcl``).
      - the base's global route against its routed extraction, and the cells
-       that its routed ECO adds or resizes (run 40)
+       that its routed ECO adds or resizes: run 40 (gap 69.5 ps, 80 cells, the
+       load buses not yet planned); run 41 with them planned (setup +0.73 ps at
+       global route) did not finish its detailed route clean, so the gap is
+       not measured with the whole fix. Open.
    * - R2
      - 69 shift paths in the result FIFO need about 90 ps of data delay at FF,
        because each capturing entry's clock passes its clock gate about 90 ps
@@ -430,8 +436,12 @@ which the base must answer because a metal-only change cannot.
        the paths that need hold buffers at global route from 46 to 16. The
        others are in ``u_result_fifo_1``, whose gates hang on three buffers,
        which the rule does not reach.
-     - hold at FF of the result FIFO's shift paths at global route and after
-       routing (run 40)
+     - hold at FF in ``shift`` on run 40's routed top and its extraction before
+       the ECO: over the 1,084 scan inputs of both FIFOs the capturing clock
+       comes at most 19.6 ps after the launching one, and the worst hold slack
+       is +14.2 ps; 844 of them are driven by a hold buffer from the tree
+       stage's repair at 18 ps, so the paths are not shown to meet hold without
+       one. In part.
    * - R3
      - The channel check counted the library's hold buffers (``HB``) as
        repeaters, so a delay cell in a channel passed.
