@@ -56,7 +56,7 @@ The second attempt
      - load buses' parts on their planned M7 route (1,919); 370 buffers on 214 nets, 109 hold buffers;
        setup +0.73 ps, hold +18.02 ps
      - 1,193 buffers on 1,030 nets, 269 hold buffers; setup -0.57 ps, hold +17.96 ps
-   * - detailed route, markers after iterations 0 to 8
+   * - detailed route, markers after iterations 0 to 7
      - 19,167, 2,709, 1,506, 232, 95, 83, 80, 80
      - 19,171, 2,821, 2,180, 146, 74, 66, 66, 34
 
@@ -71,6 +71,15 @@ first iterations took as long as run 40's, so the growth does not explain their 
   ``cand0_valid``) on M3 and M4 at the west edge of the spine (x 0.44 to 0.54, y 158 to 173), against
   the via stack of the spine's first VDD strap on M5 (x 0.432 to 0.552). Run 40 left four of them.
 - a few shorts on M7 between load bus wires over ``u_tile_8`` and ``u_tile_4``.
+
+The router mended the last two kinds. From its 28th iteration on, 6 markers were left, all against the
+strips: ends of ``load_data`` wires on M2, M4 and M6 beside the west edge of ``u_tile_0`` (x 8.003 to
+8.064) and one beside its east edge.
+
+.. code-block:: text
+
+   Metal Spacing          net:load_data\[24\]   (8.0030, 284.2560) - (8.0640, 284.2800) on Layer M4
+   Lef58SpacingEndOfLine  net:load_data\[12\]   (8.0430, 276.5440) - (8.0640, 276.5760) on Layer M6
 
 The routed ECO of the fill stage now opens the strips again before its incremental route
 (``flow/hallstatt_iso/eco.tcl``): they hold no metal, and the wires are then checked against the tiles'

@@ -488,3 +488,17 @@ the figure was not taken at that stage.
      - die 81,519
      - 266 top spare cells and ties, 228 in each tile
      - ``25_release_1_2_base.rst``
+   * - 41
+     - top, release 1.2's base with the tile edge strips closed and the load buses planned in the
+       estimate, ``make top-final`` in the main checkout (8 threads); a first attempt stopped in its
+       detailed route
+     - detailed route: 19,167 markers after the first iteration, 6 after the 50th, all against the
+       strips; the fill stage's ECO opens them again (see the record for how far it got)
+     - +0.73 ps at global route
+     -
+     - +18.02 ps at global route
+     - 0
+     - 6 at the detailed route's 50th iteration, all against the strips
+     - die 81,519
+     - hold buffers 3,351 at the tree, 109 at global route
+     - ``26_release_1_2_base_tile_edges.rst``
