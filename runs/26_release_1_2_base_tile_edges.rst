@@ -85,6 +85,61 @@ The routed ECO of the fill stage now opens the strips again before its increment
 (``flow/hallstatt_iso/eco.tcl``): they hold no metal, and the wires are then checked against the tiles'
 abstracts, whose obstructions lie 0.277 um further in.
 
+The routed extraction before the ECO
+------------------------------------
+
+The fill stage's ECO opened the 216 strips again, and read the routed extraction before its changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 41
+     - run 40
+   * - setup at SS, global route's parasitics
+     - +0.73 ps
+     - -0.57 ps
+   * - setup at SS, routed extraction before the ECO (TNS)
+     - -69.31 ps (-160.0 ps)
+     - -70.1 ps (-1,909 ps)
+   * - hold at FF, routed extraction before the ECO
+     - -9.64 ps
+     - -2.9 ps
+   * - worst tile load pin, routed
+     - -5.42 ps (``u_tile_3/load_data[45]``)
+     - -70.1 ps (a southern tile's ``load_data``)
+   * - ECO cells new or resized, nets routed again
+     - 205, 404
+     - 80, 160
+
+Planning the load buses' route in the estimate mended the load paths: the worst routed tile load pin
+went from -70.1 to -5.4 ps, and the total negative slack fell from -1,909 to -160 ps. The worst slack
+did not move, because another path took its place: three endpoints of one register in the north strip,
+``u_gather.g_gather[4].stored_count[1]``, into the spine's ``u_gather.g_lane[1].count[5]`` (-69.3 ps),
+``g_lane[0].count[5]`` (-66.9 ps) and ``g_lane[1].count[4]`` (-17.2 ps). The next worst endpoint reads
+-5.4 ps. The path's wire buffers between the strip and the spine take 82 and 95 ps on the routed
+wires:
+
+.. code-block:: text
+
+     Cap    Slew   Delay    Time   Description
+    6.66   50.30   68.53  649.15 v u_gather.g_gather[4].stored_count[1]$_DFF_P_/QN (SDFHx2_ASAP7_75t_SL)
+   20.72   16.93   45.06  694.22 v wire11336/Y (BUFx12f_ASAP7_75t_R)
+    6.78   25.61   82.29  776.50 v wire11335/Y (BUFx4f_ASAP7_75t_SL)
+    1.74    9.42   29.27  805.77 v wire4346/Y (BUFx6f_ASAP7_75t_L)
+   31.91   54.21   24.74  830.51 v wire4345/Y (BUFx6f_ASAP7_75t_L)
+    4.15   24.52   95.11  925.63 v place2486/Y (BUFx3_ASAP7_75t_SL)
+   ...
+                         -69.31   slack (VIOLATED)
+
+The estimate's gap (R1) is therefore 70.0 ps at the worst endpoint, against 25 ps asked, and it lies on
+one path whose global route was not compared with its detailed route in this run. The ECO changed 205
+cells, 5 over the 200 that R1 allows. Hold at FF read -9.64 ps before the ECO (run 40: -2.9 ps).
+
+Finding R2 on run 41's routed top: over the 1,084 scan inputs of the two result FIFOs, at FF in
+``shift``, the capturing clock comes at most 19.1 ps after the launching one (17.8 ps in
+``u_result_fifo_1``), the worst hold slack is +15.3 ps, and 892 of them are driven by a hold buffer.
+
 The west edge of the spine
 --------------------------
 
