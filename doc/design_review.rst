@@ -419,9 +419,10 @@ which the base must answer because a metal-only change cannot.
        (``bus_columns.tcl``).
      - the base's global route against its routed extraction, and the cells
        that its routed ECO adds or resizes: run 40 (gap 69.5 ps, 80 cells, the
-       load buses not yet planned); run 41 with them planned (setup +0.73 ps at
-       global route) did not finish its detailed route clean, so the gap is
-       not measured with the whole fix. Open.
+       load buses not yet planned); run 41 with them planned: setup +0.73 ps at
+       global route and -69.3 ps routed, the load pins at -5.4 ps at worst
+       (run 40: -70.1 ps) and TNS -160 ps (-1,909 ps), the worst now one
+       gather path from the north strip into the spine; 205 ECO cells. Open.
    * - R2
      - 69 shift paths in the result FIFO need about 90 ps of data delay at FF,
        because each capturing entry's clock passes its clock gate about 90 ps

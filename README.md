@@ -65,10 +65,12 @@ Open points:
 - Release 1.2's base: the top is not closed. Run 40 left 12 detailed-route violations, all in the
   tiles' edge strips, and read setup -70.1 ps at SS on the routed extraction against -0.6 ps at global
   route (R1 asks for 25 ps). Run 41 closed the strips (`tile_edges.tcl`) and planned the load buses'
-  route in the estimate (setup +0.73 ps at global route); its detailed route still had 80 markers after
-  its eighth iteration: wires beside the strips, the candidate lanes' input pins against the spine's
-  first VDD strap at the west edge, and a few M7 shorts over the tiles (runs/26_release_1_2_base_tile_edges.rst).
-  The tile signs off (run 40: setup +5.4 ps, hold +8.9 ps, 9.5 ps of setup given away against release 1.1).
+  route in the estimate: setup +0.73 ps at global route and -69.3 ps on the routed extraction, now on
+  one gather path from the north strip into the spine (the worst tile load pin -5.4 ps, TNS -160 ps
+  against run 40's -1,909 ps). Its detailed route ended with 6 markers, all against the strips, which
+  the fill stage's ECO opens again; that ECO changed 205 cells (R1 allows 200)
+  (runs/26_release_1_2_base_tile_edges.rst). The tile signs off (run 40: setup +5.4 ps, hold +8.9 ps,
+  9.5 ps of setup given away against release 1.1).
 - Hold inside the result FIFO: release 1.1 repairs it only in the ECO on the routed database (1,306
   cells new or resized in run 39). Release 1.2's clock tree gives the slow gates of `u_result_fifo_0` a
   buffer of their own (R2); on release 1.1's placement that left 16 of the 46 paths with hold buffers at
@@ -93,11 +95,11 @@ replaces release 1.1's masks. What stands now:
 | patch plan | `scripts/eco_plan.py` finds 16 changed register bits of 3,613 on run 40's base netlist, each a set or clear by the reset |
 | metal ECO | `eco/metal_eco.tcl` (reset gates exchanged, spares mapped by slack and distance, incremental route from M2), `signoff/hallstatt_iso_eco.toml` with `[frozen]` against the base; tried on run 40's routed top (not a closed base): one pair of reset gates exchanged (`alpha` 5 and 4), 14 bits on 18 spare gates within 0.5 to 26.8 um, 7 of them in the configuration clusters; its route left only the base's own 10 markers, so it stopped; not signed off, and no equivalence run |
 | manifest | `scripts/base_manifest.py` (tool versions, placed cells, GDS layers below V1 and M2); seen to fail on a DEF with one cell moved; no manifest is committed, since the base is not closed |
-| base | run 40 (`runs/25_release_1_2_base.rst`): tile signed off, top not closed; run 41 (`runs/26_release_1_2_base_tile_edges.rst`): top with the tile edge strips closed, not closed (markers in its detailed route) |
+| base | run 40 (`runs/25_release_1_2_base.rst`): tile signed off, top not closed; run 41 (`runs/26_release_1_2_base_tile_edges.rst`): top with the tile edge strips closed, its detailed route down to 6 markers against the strips, the fill stage's ECO running at the time of writing |
 | next build | the input ports but the tower's are repaired at 10 ps of hold margin, the rest at 18 ps (`PORT_HOLD_MARGIN`, `post_cts.tcl`); judged at the tree and global route stages on run 41's placement only: 2,544 and 8 hold buffers instead of 3,351 and 109, setup +0.93 ps and hold +17.94 ps at global route |
 | make signoff | once the base has its manifest, `make handoff` compares the rebuilt base with it (`make base-check`), makes the change (`make eco-final`), and the sign-off (`signoff/hallstatt_iso_eco.toml`), the views and the project checks read the changed top; `flow/signoff.sh` also shows the comparison failing on a moved cell. Not run yet, since there is no manifest |
 | tile frozen | the tile is not changed, and sign-off refuses a `[frozen]` start that is the final layout itself (tried on a copy of the tile's database: "frozen.start is the final layout itself"), so `signoff/iso_tile.toml` has no `[frozen]`; the manifest digests every cell and every GDS layer of the tile instead |
-| findings | R1 in part (94 to 69.5 ps of estimate gap in run 40, 80 ECO cells instead of 1,306; run 41 routed with the load buses planned in the estimate, not closed), R2 in part (run 40's routed FIFO shift paths: skew at most 19.6 ps, worst hold +14.2 ps at FF, but 844 of 1,084 with a hold buffer), R3 fixed, R4 proved; `doc/design_review.rst` |
+| findings | R1 in part (94 to 69.5 ps of estimate gap in run 40, 80 ECO cells instead of 1,306; run 41 with the load buses planned in the estimate: the load pins mended, the gap still 70.0 ps on one strip-to-spine gather path, 205 ECO cells), R2 in part (run 40's routed FIFO shift paths: skew at most 19.6 ps, worst hold +14.2 ps at FF, but 844 of 1,084 with a hold buffer), R3 fixed, R4 proved; `doc/design_review.rst` |
 
 ## Release 1.1
 
