@@ -72,7 +72,9 @@ first iterations took as long as run 40's, so the growth does not explain their 
   the via stack of the spine's first VDD strap on M5 (x 0.432 to 0.552). Run 40 left four of them.
 - a few shorts on M7 between load bus wires over ``u_tile_8`` and ``u_tile_4``.
 
-The router mended the last two kinds. From its 28th iteration on, 6 markers were left, all against the
+The detailed route took 2 h 50 min (run 40: 2 h 15 min); a CI run of 8 threads and stage trials of
+4 threads shared the 15-core machine with it for about an hour of that. The router mended the last two
+kinds. From its 28th iteration on, 6 markers were left, all against the
 strips: ends of ``load_data`` wires on M2, M4 and M6 beside the west edge of ``u_tile_0`` (x 8.003 to
 8.064) and one beside its east edge.
 
