@@ -142,6 +142,24 @@ Finding R2 on run 41's routed top: over the 1,084 scan inputs of the two result 
 ``shift``, the capturing clock comes at most 19.1 ps after the launching one (17.8 ps in
 ``u_result_fifo_1``), the worst hold slack is +15.3 ps, and 892 of them are driven by a hold buffer.
 
+The ECO and the final top
+-------------------------
+
+The fill stage's ECO (20 min 36 s) changed 205 cells and routed 404 nets again; its incremental route
+went from 71 markers after its first iteration to 13, 8 and 0 (``FLW-9181``). Setup read -101.4 ps and
+hold +14.95 ps after the physical part, and 131 threshold-voltage swaps then took setup to +12.42 ps in
+the swap pass's own session. The stage ended on setup +9.22 ps and hold +4.81 ps, the flow's reading at
+SS and FF, and the final report and the GDS merge followed (``make top-final`` exit 0). This is the
+first top of release 1.2 with a final database. Sign-off of it (``signoff/hallstatt_iso.toml``) was
+started when this record was written; its verdict is not in this record.
+
+.. figure:: ../doc/images/hallstatt_iso_base41_route.png
+   :width: 60%
+
+   Run 41's final top, routed, drawn by ``flow/hallstatt_iso/save_image.tcl`` with ``IMAGE_ROUTING=1``
+   and ``IMAGE_MARKS=1``: the load buses' M7 columns over the tiles, the spine and the north strip. At
+   this width the spare clusters' highlight is too small to pick out.
+
 The west edge of the spine
 --------------------------
 

@@ -492,13 +492,14 @@ the figure was not taken at that stage.
      - top, release 1.2's base with the tile edge strips closed and the load buses planned in the
        estimate, ``make top-final`` in the main checkout (8 threads); a first attempt stopped in its
        detailed route
-     - detailed route: 19,167 markers after the first iteration, 6 after the 50th, all against the
-       strips; the fill stage's ECO opens them again (see the record for how far it got)
-     - +0.73 ps at global route
-     -
-     - +18.02 ps at global route
+     - final top (``make top-final`` exit 0): detailed route 19,167 markers after the first iteration,
+       6 from the 28th on, all against the strips; the fill stage's ECO opened them, changed 205 cells
+       and routed 404 nets to 0 markers, then 131 Vt swaps; sign-off not read at the time of the record
+     - +0.73 ps at global route, -69.3 ps routed before the ECO, +9.22 ps at the flow's end
+     - -160 ps (routed before the ECO)
+     - +18.02 ps at global route, -9.64 ps routed before the ECO, +4.81 ps at the flow's end
      - 0
-     - 6 at the detailed route's 50th iteration, all against the strips
+     - 0 after the ECO's incremental route
      - die 81,519
      - hold buffers 3,351 at the tree, 109 at global route
      - ``26_release_1_2_base_tile_edges.rst``
