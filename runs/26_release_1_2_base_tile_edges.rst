@@ -150,8 +150,28 @@ went from 71 markers after its first iteration to 13, 8 and 0 (``FLW-9181``). Se
 hold +14.95 ps after the physical part, and 131 threshold-voltage swaps then took setup to +12.42 ps in
 the swap pass's own session. The stage ended on setup +9.22 ps and hold +4.81 ps, the flow's reading at
 SS and FF, and the final report and the GDS merge followed (``make top-final`` exit 0). This is the
-first top of release 1.2 with a final database. Sign-off of it (``signoff/hallstatt_iso.toml``) was
-started when this record was written; its verdict is not in this record.
+first top of release 1.2 with a final database.
+
+Sign-off of it (``signoff run signoff/hallstatt_iso.toml -j 7``) fails on one item, so the base is not
+closed. When this record was written the checks below had ended; ``ir``, ``drc``, ``lvs`` and
+``mutants`` had not, and their verdicts are not in this record.
+
+.. code-block:: text
+
+   PASS  lock, placement, size, grid, structure, design, equiv, macros, parasitics, electrical,
+         slack (30 of 30), corners, bench, crossings, rtl, coverage, exceptions, constrained, power,
+         sdc, gatesim, routing
+   FAIL  clocks       9 of 10 items passed, 217 s
+         fail port_skew/func/SS/clk_core: 0.08618 ns (at most 0.0446),
+         u_tower_input.strip_data[68]$_DFFE_PP_/CLK at 0.4093, mean 0.4955; 160 of 531 port registers over
+
+The 160 registers over are the tower port's capture registers, ``u_tower_input.strip_data``, clocked at
+409 to 450 ps at SS against the port registers' mean of 495.5 ps. The fill stage's ECO had moved 36
+clock buffers to SLVT for the 43 port registers more than 26 ps late (``FLW-9171``), and among them are
+buffers above the whole strip (``clk_core_strip_root``, ``clkbuf_0_clk_core_strip``,
+``clkbuf_1_1__f_clk_core_trunk`` and the ``delaybuf_*`` chain), which pull the early ``strip_data``
+registers earlier too. The pass judges a buffer by the late registers below it only. That this is the
+whole cause is not shown: the registers' arrivals before the ECO were not read.
 
 .. figure:: ../doc/images/hallstatt_iso_base41_route.png
    :width: 60%

@@ -70,7 +70,10 @@ Open points:
   against run 40's -1,909 ps). Its detailed route ended with 6 markers, all against the strips; the
   fill stage's ECO opened them, changed 205 cells (R1 allows 200) and routed to 0 markers, and the flow
   ended on setup +9.22 ps and hold +4.81 ps with a final database and GDS, the first of release 1.2's
-  top. Its sign-off had not ended when this was written (runs/26_release_1_2_base_tile_edges.rst). The tile signs off (run 40: setup +5.4 ps, hold +8.9 ps,
+  top. Its sign-off fails on port skew at SS in `func`: 86.2 ps against 44.6 ps, the tower port's
+  160 `strip_data` registers clocked 45 to 86 ps before the port registers' mean, after the routed
+  ECO moved clock buffers above the whole strip to SLVT for its late port registers
+  (runs/26_release_1_2_base_tile_edges.rst). The base is therefore not closed. The tile signs off (run 40: setup +5.4 ps, hold +8.9 ps,
   9.5 ps of setup given away against release 1.1).
 - Hold inside the result FIFO: release 1.1 repairs it only in the ECO on the routed database (1,306
   cells new or resized in run 39). Release 1.2's clock tree gives the slow gates of `u_result_fifo_0` a
@@ -96,7 +99,7 @@ replaces release 1.1's masks. What stands now:
 | patch plan | `scripts/eco_plan.py` finds 16 changed register bits of 3,613 on run 40's base netlist, each a set or clear by the reset |
 | metal ECO | `eco/metal_eco.tcl` (reset gates exchanged, spares mapped by slack and distance, incremental route from M2), `signoff/hallstatt_iso_eco.toml` with `[frozen]` against the base; tried on run 40's routed top (not a closed base): one pair of reset gates exchanged (`alpha` 5 and 4), 14 bits on 18 spare gates within 0.5 to 26.8 um, 7 of them in the configuration clusters; its route left only the base's own 10 markers, so it stopped; not signed off, and no equivalence run |
 | manifest | `scripts/base_manifest.py` (tool versions, placed cells, GDS layers below V1 and M2); seen to fail on a DEF with one cell moved; no manifest is committed, since the base is not closed |
-| base | run 40 (`runs/25_release_1_2_base.rst`): tile signed off, top not closed; run 41 (`runs/26_release_1_2_base_tile_edges.rst`): top with the tile edge strips closed, final database and GDS (flow: setup +9.22 ps, hold +4.81 ps), sign-off not yet read, no manifest |
+| base | run 40 (`runs/25_release_1_2_base.rst`): tile signed off, top not closed; run 41 (`runs/26_release_1_2_base_tile_edges.rst`): top with the tile edge strips closed, final database and GDS (flow: setup +9.22 ps, hold +4.81 ps); sign-off fails on port skew (86.2 ps, at most 44.6 ps), so no manifest |
 | next build | the input ports but the tower's are repaired at 10 ps of hold margin, the rest at 18 ps (`PORT_HOLD_MARGIN`, `post_cts.tcl`); judged at the tree and global route stages on run 41's placement only: 2,544 and 8 hold buffers instead of 3,351 and 109, setup +0.93 ps and hold +17.94 ps at global route |
 | make signoff | once the base has its manifest, `make handoff` compares the rebuilt base with it (`make base-check`), makes the change (`make eco-final`), and the sign-off (`signoff/hallstatt_iso_eco.toml`), the views and the project checks read the changed top; `flow/signoff.sh` also shows the comparison failing on a moved cell. Not run yet, since there is no manifest |
 | tile frozen | the tile is not changed, and sign-off refuses a `[frozen]` start that is the final layout itself (tried on a copy of the tile's database: "frozen.start is the final layout itself"), so `signoff/iso_tile.toml` has no `[frozen]`; the manifest digests every cell and every GDS layer of the tile instead |
