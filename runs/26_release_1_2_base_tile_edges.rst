@@ -153,14 +153,14 @@ SS and FF, and the final report and the GDS merge followed (``make top-final`` e
 first top of release 1.2 with a final database.
 
 Sign-off of it (``signoff run signoff/hallstatt_iso.toml -j 7``) fails on one item, so the base is not
-closed. When this record was written the checks below had ended; ``drc``, ``lvs`` and ``mutants`` had
-not, and their verdicts are not in this record.
+closed. When this record was written the checks below had ended; ``drc`` and ``mutants`` had not, and
+their verdicts are not in this record.
 
 .. code-block:: text
 
    PASS  lock, placement, size, grid, structure, design, equiv, macros, parasitics, electrical,
          slack (30 of 30), corners, bench, crossings, rtl, coverage, exceptions, constrained, power,
-         sdc, gatesim, routing, ir
+         sdc, gatesim, routing, ir, lvs
    FAIL  clocks       9 of 10 items passed, 217 s
          fail port_skew/func/SS/clk_core: 0.08618 ns (at most 0.0446),
          u_tower_input.strip_data[68]$_DFFE_PP_/CLK at 0.4093, mean 0.4955; 160 of 531 port registers over

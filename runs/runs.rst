@@ -495,7 +495,7 @@ the figure was not taken at that stage.
      - final top (``make top-final`` exit 0): detailed route 19,167 markers after the first iteration,
        6 from the 28th on, all against the strips; the fill stage's ECO opened them, changed 205 cells
        and routed 404 nets to 0 markers, then 131 Vt swaps; sign-off fails on port skew (86.2 ps at SS,
-       at most 44.6 ps; the strip's ``strip_data`` registers early), drc, lvs and mutants not read
+       at most 44.6 ps; the strip's ``strip_data`` registers early), drc and mutants not read
      - +0.73 ps at global route, -69.3 ps routed before the ECO, +9.22 ps at the flow's end
      - -160 ps (routed before the ECO)
      - +18.02 ps at global route, -9.64 ps routed before the ECO, +4.81 ps at the flow's end
