@@ -70,8 +70,6 @@ export POST_CTS_TCL = $(PROJECT)/flow/hallstatt_iso/post_cts.tcl
 # from the global route's parasitics to the routed extraction. At 10 ps, 1,212 endpoints (1,114 of them scan
 # inputs) left global route between 10 and 16 ps, and the routed ECO of run 39 buffered them after routing.
 export HOLD_SLACK_MARGIN = 18
-# The input ports but the tower's are repaired to release 1.1's margin (post_cts.tcl, PORT HOLD MARGIN).
-export PORT_HOLD_MARGIN = 10
 export STRIP_HOLD_MARGIN = 25
 # Repair at global route left 98 ps of setup and 387 slew misses for the routed layout, nearly all on the
 # strip-to-tile buses, whose detailed routes read longer than their global routes. A setup margin of 40 ps
@@ -106,6 +104,7 @@ export ECO_SETUP_MARGIN ?= 12
 export ECO_PHYSICAL ?= 1
 # The flow reads the strip's port registers about 10 ps nearer the mean than sign-off does (early arrivals
 # against sign-off's late ones, run 18), so the goal for port skew sits that far under sign-off's 44.6 ps.
+# The pass holds it in two views, early at FF and late at SS (eco_port_clock.tcl).
 export ECO_PORT_SKEW_GOAL ?= 26
 # The hold buffers' nets are routed after their repair, and on run 32's routed top a 10 ps margin left
 # +1.8 ps of hold at FF in sign-off (492 cells, run 36) and 16 ps left +7.6 ps (1,525 cells, 3,033 nets

@@ -159,22 +159,6 @@ foreach inst [$block getInsts] {
 set_clock_uncertainty -hold [expr {8 + $::env(STRIP_HOLD_MARGIN)}] $strip_registers
 utl::info FLW 9210 "Strip registers given $::env(STRIP_HOLD_MARGIN) ps more hold margin: [llength $strip_registers]"
 
-# PORT HOLD MARGIN
-# HOLD_SLACK_MARGIN covers the drop of hold from the global route's parasitics to the routed extraction on
-# the wires between registers. An input port's path starts at its pin, and its hold buffers gather there:
-# release 1.1 repaired the ports at 10 ps and met hold at them in sign-off. Run 41 repaired them at 18 ps
-# and put 271 hold buffers within 4 um of the spine's west edge, where the candidate lanes' pins are, against
-# release 1.1's 186. For the flow only, the ports' minimum input delay is raised by the difference, so
-# that they are repaired to PORT_HOLD_MARGIN; the tower ports keep the strip's margin (STRIP_HOLD_MARGIN).
-# In a trial on run 41's placement the tree stage then inserted 2,544 hold buffers instead of 3,351, and
-# the global route 8 instead of 109, at setup +0.93 ps and hold +17.94 ps there. Sign-off reads the
-# committed constraints, with their minimum input delay of 0.
-set port_offset [expr {$::env(HOLD_SLACK_MARGIN) - $::env(PORT_HOLD_MARGIN)}]
-set held_ports [concat [get_ports {cand0_valid cand0_data[*] cand1_valid cand1_data[*]}] \
-    [get_ports {res0_ready res1_ready rst_n scan_en scan_in[*]}]]
-set_input_delay {*}$::outside -min $port_offset $held_ports
-utl::info FLW 9218 "Input ports repaired at $::env(PORT_HOLD_MARGIN) ps of hold margin: [llength $held_ports]"
-
 # REPAIR
 # Scan hops and port registers took about 1,800 hold buffers on the balanced tree, and 5,300 on the first
 # tree, which is more than the default fifth of the design allows.
