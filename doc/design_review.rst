@@ -422,7 +422,16 @@ which the base must answer because a metal-only change cannot.
        load buses not yet planned); run 41 with them planned: setup +0.73 ps at
        global route and -69.3 ps routed, the load pins at -5.4 ps at worst
        (run 40: -70.1 ps) and TNS -160 ps (-1,909 ps), the worst now one
-       gather path from the north strip into the spine; 205 ECO cells. Open.
+       gather path from the north strip into the spine; 205 ECO cells. Run 42
+       (the closed base, on run 41's route): 223 cells. On that path the
+       estimate loses 74 ps to capacitance per layer alone: the strip's long
+       M7 clock branch extracts 41.8 fF against 28 fF (coupling beside the
+       load buses), the spine branch's M4 runs 16.2 fF against 24 fF (double
+       spacing), the strip-to-spine data nets a fifth to a third more; routes
+       follow their guides within 10%, and moving the tree's long runs to M6
+       and M7 in the estimate changed the path by 0.4 ps. Open at 70.0 ps and
+       223 cells, after two attempts built (runs 40 and 41) and a third tried
+       in the estimate alone (the tree's runs on M6 and M7).
    * - R2
      - 69 shift paths in the result FIFO need about 90 ps of data delay at FF,
        because each capturing entry's clock passes its clock gate about 90 ps
@@ -442,7 +451,8 @@ which the base must answer because a metal-only change cannot.
        comes at most 19.6 ps after the launching one, and the worst hold slack
        is +14.2 ps; 844 of them are driven by a hold buffer from the tree
        stage's repair at 18 ps, so the paths are not shown to meet hold without
-       one. In part.
+       one. Run 41's routed top, which run 42's base keeps: at most 19.1 ps,
+       +15.3 ps, 892 of 1,084 with a hold buffer. In part.
    * - R3
      - The channel check counted the library's hold buffers (``HB``) as
        repeaters, so a delay cell in a channel passed.

@@ -2,7 +2,7 @@ name,figure,value
 hallstatt_iso,bench_clean_event_cycles,196
 hallstatt_iso,bench_event_cycles,214
 hallstatt_iso,bench_latency_cycles,13
-hallstatt_iso,cell_area_um2,3562.51
+hallstatt_iso,cell_area_um2,3450.04
 hallstatt_iso,clean_event_cycles,196
 hallstatt_iso,core_area_um2,81453.9
 hallstatt_iso,die_area_um2,81518.8
@@ -14,7 +14,7 @@ hallstatt_iso,power_mw,25.669
 hallstatt_iso,setup_slack_ns,0.010743
 hallstatt_iso,synth_cells,11840
 hallstatt_iso,timed_endpoints,19326
-hallstatt_iso,wire_length_um,411432
+hallstatt_iso,wire_length_um,385623
 iso_tile,bench_clean_event_cycles,196
 iso_tile,bench_event_cycles,214
 iso_tile,bench_latency_cycles,13
