@@ -38,7 +38,7 @@ eco-synth: $(METAL_SYNTH_RESULTS)/1_2_yosys.v
 eco-plan: $(METAL_PLAN)
 eco: $(METAL_RESULTS)/6_1_fill.odb
 eco-final: $(METAL_RESULTS)/6_final.gds
-eco-image: $(METAL_WORK)/images/hallstatt_iso_eco.png
+eco-image: $(METAL_WORK)/images/hallstatt_iso_eco.png $(METAL_WORK)/images/hallstatt_iso_eco_config.png
 
 # SOURCES
 # The change's RTL and tests are patches of a copy, so the base's own sources stay as they are.
@@ -81,6 +81,13 @@ $(METAL_WORK)/images/hallstatt_iso_eco.png: $(METAL_FINAL_STAMP) flow/hallstatt_
 	mkdir -p $(@D)
 	IMAGE_DB=$| IMAGE_FILE=$@ IMAGE_WIDTH=900 IMAGE_ROUTING=1 IMAGE_MARKS=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) \
 		-no_init -gui -exit flow/hallstatt_iso/save_image.tcl
+
+# The west end of the spine, where the configuration registers and their spare clusters are, without the
+# other nets' wires, which would hide the marks.
+$(METAL_WORK)/images/hallstatt_iso_eco_config.png: $(METAL_FINAL_STAMP) flow/hallstatt_iso/save_image.tcl | $(METAL_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	IMAGE_DB=$| IMAGE_FILE=$@ IMAGE_WIDTH=1000 IMAGE_MARKS=1 IMAGE_AREA="0 150 110 185" \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit flow/hallstatt_iso/save_image.tcl
 
 # BASE MANIFEST
 # Written once, when the base is closed, and compared with every rebuilt base before the change is made.

@@ -8,6 +8,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_0_base.spef
+# The global router must hear every change to the netlist: a net that this script creates while the router
+# does not listen gets no guides, and the detailed route leaves it without wires (the 18 output nets of
+# the spares used, in the first run on a closed base).
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
 
 # NAMES
 # Register instances by their name as the plan gives it, without escapes and without the suffix that
@@ -414,8 +419,6 @@ close $file
 # ROUTE
 # The touched nets lose their wires and are routed again incrementally, from M2 upwards, so that M1 and the
 # cells stay as the base has them.
-set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -434,7 +437,13 @@ if {[check_antennas]} {
   utl::error FLW 9407 "ECO: antenna violations after the incremental route, which a metal-only change cannot mend with diodes"
 }
 if {[eco_unrouted $block]} {
-  utl::error FLW 9408 "ECO: [eco_unrouted $block] nets are left without wires"
+  set bare {}
+  foreach net [dict values $touched] {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend bare [$net getName]
+    }
+  }
+  utl::error FLW 9408 "ECO: [eco_unrouted $block] nets are left without wires, of the touched ones: [join [lrange $bare 0 19] {, }]"
 }
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

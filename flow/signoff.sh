@@ -138,13 +138,28 @@ moved_base_cell() {
     grep '^FAIL levels/hallstatt_iso/cells' build/signoff_logs/moved_cell.log
 }
 
+# The base's GDS with an M1 sliver added must fail the M1 mask comparison.
+m1_sliver() {
+    $PYTHON_EXE tests/faults/add_m1_sliver.py $base/6_final.gds build/signoff_logs/m1_sliver.gds || return 1
+    if $PYTHON_EXE scripts/m1_mask.py $base/6_final.gds build/signoff_logs/m1_sliver.gds \
+            >build/signoff_logs/m1_sliver.log 2>&1; then
+        echo "the base with an M1 sliver passed the M1 mask comparison"
+        return 1
+    fi
+    grep '^FAIL M1 mask changed' build/signoff_logs/m1_sliver.log
+}
+
 # BASE
 # make handoff compared the rebuilt base with its manifest before the change; this repeats it on the
-# databases that the sign-off reads, and shows that the comparison catches a moved cell.
+# databases that the sign-off reads, and shows that the comparison catches a moved cell. The change's M1
+# is compared with the base's as the mask shop reads it, since sign-off's [frozen] counts every new V1 via
+# as an M1 change (signoff/pending).
 if [ "$top" != "$base" ]; then
     step base-manifest $PYTHON_EXE scripts/base_manifest.py check base/manifest.json \
         iso_tile=$tile/6_final.def,$tile/6_final.gds,all hallstatt_iso=$base/6_final.def,$base/6_final.gds
     step base-manifest-fault moved_base_cell
+    step eco-m1-mask $PYTHON_EXE scripts/m1_mask.py $base/6_final.gds $top/6_final.gds
+    step eco-m1-mask-fault m1_sliver
 fi
 
 # SIGN-OFF COMMAND

@@ -23,8 +23,15 @@ if {[info exists ::env(IMAGE_MARKS)]} {
     select -type Net -name eco_net_* -highlight 1
 }
 
-# Without an area the offscreen renderer writes no file.
+# Without an area the offscreen renderer writes no file. IMAGE_AREA (x1 y1 x2 y2 in um) draws a part of
+# the die, the whole die otherwise.
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
     [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+if {[info exists ::env(IMAGE_AREA)]} {
+    set area $::env(IMAGE_AREA)
+    if {[llength $area] != 4} {
+        error "IMAGE_AREA must hold four numbers, x1 y1 x2 y2 in um: $area"
+    }
+}
 save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
