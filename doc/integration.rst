@@ -771,10 +771,452 @@ alone (design plan, Spare cells and Metal-only changes). Each cluster holds 3 ``
    two configuration clusters at its west end. Drawn by ``flow/hallstatt_iso/save_image.tcl`` with
    ``IMAGE_MARKS=1``, which also marks the metal-only ECO's new nets.
 
-These are the counts of run 40's base, before any change. The first change, release 1.2's reset
-values, is planned to give 12 register bits a spare function each (one gate, or a NAND2 or NOR2 with
-an inverter), from the clusters nearest the configuration registers, and to exchange the base's own
-reset gates of four more bits. The inventory left after it is stated when the change is made.
+These are the counts of the base, before any change. The first change, release 1.2's reset values
+(run 43, runs/28_release_1_2_metal_eco.rst), exchanged the base's own reset gates of two ``outer_r2``
+bits and gave 14 register bits 18 spare gates of the clusters ``spare_config_0``, ``spare_config_1``,
+``spare_spine_0`` and ``spare_spine_1`` at the west end of the spine. Left after it at the top, from the
+changed top's DEF and the change's list of spares in use (``scripts/spare_inventory.py``, generated and
+pasted here):
+
+.. list-table:: Spare cells left, by cluster and kind
+   :header-rows: 1
+
+   * - cluster
+     - centre (um)
+     - and2
+     - ao22
+     - aoi21
+     - buf
+     - inv
+     - nand2
+     - nor2
+     - oai21
+     - or2
+     - register
+     - tie
+     - xor2
+   * - ``config_0``
+     - 32.6, 164.8
+     - 0
+     - 0
+     - 1
+     - 1
+     - 0
+     - 1
+     - 3
+     - 1
+     - 0
+     - 1
+     - 3
+     - 1
+   * - ``config_1``
+     - 76.6, 166.9
+     - 1
+     - 0
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 0
+     - 1
+     - 3
+     - 1
+   * - ``spine_0``
+     - 21.9, 164.7
+     - 0
+     - 0
+     - 1
+     - 1
+     - 0
+     - 1
+     - 3
+     - 1
+     - 0
+     - 1
+     - 3
+     - 1
+   * - ``spine_1``
+     - 61.4, 165.0
+     - 0
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 0
+     - 1
+     - 3
+     - 1
+   * - ``spine_2``
+     - 100.6, 164.9
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - ``spine_3``
+     - 140.2, 165.0
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - ``spine_4``
+     - 179.7, 165.0
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - ``spine_5``
+     - 219.6, 164.4
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - ``strip_0``
+     - 28.8, 331.3
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - ``strip_1``
+     - 65.7, 331.4
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - ``strip_2``
+     - 102.4, 331.4
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - ``strip_3``
+     - 139.2, 331.4
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - ``strip_4``
+     - 176.0, 331.3
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - ``strip_5``
+     - 212.7, 331.4
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - all
+     -
+     - 11
+     - 11
+     - 14
+     - 14
+     - 24
+     - 38
+     - 42
+     - 14
+     - 10
+     - 14
+     - 42
+     - 14
+
+14 clusters, 206 spare cells left and 42 ties, 18 in use
+
+Each tile is unchanged, and each of its twelve instances keeps every spare (``scripts/spare_inventory.py``
+on the tile's DEF):
+
+.. list-table:: Spare cells left, by cluster and kind
+   :header-rows: 1
+
+   * - cluster
+     - centre (um)
+     - and2
+     - ao22
+     - aoi21
+     - buf
+     - inv
+     - nand2
+     - nor2
+     - oai21
+     - or2
+     - register
+     - tie
+     - xor2
+   * - ``grid_00``
+     - 12.1, 12.3
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - ``grid_01``
+     - 34.9, 12.0
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - ``grid_02``
+     - 57.0, 12.2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - ``grid_10``
+     - 12.0, 34.6
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - ``grid_11``
+     - 34.7, 34.6
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - ``grid_12``
+     - 57.3, 34.4
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - ``grid_20``
+     - 12.3, 57.2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - ``grid_21``
+     - 34.8, 57.2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - ``grid_22``
+     - 57.0, 57.0
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - ``logic_0``
+     - 12.7, 35.2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - ``logic_1``
+     - 35.4, 36.6
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - ``logic_2``
+     - 56.7, 35.2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 3
+     - 1
+   * - all
+     -
+     - 12
+     - 12
+     - 12
+     - 12
+     - 24
+     - 36
+     - 36
+     - 12
+     - 12
+     - 12
+     - 36
+     - 12
+
+12 clusters, 192 spare cells left and 36 ties, 0 in use
+
+``spare_config_0`` and ``spare_spine_0`` have no ``AND2``, ``AO22`` or ``OR2`` left, and
+``spare_config_1`` one ``AND2``, so a further change of the configuration's reset or write logic takes
+clusters further along the spine or builds a set or a clear from ``NAND2``, ``NOR2`` and ``INV``, of
+which these clusters keep some.
 
 A later metal-only change is made as release 1.2's was:
 
@@ -795,6 +1237,12 @@ gates it uses.
 
 Status
 ------
+
+Release 1.2's base is closed (run 42, runs/27_release_1_2_base_closed.rst): SIGNOFF PASS for ``iso_tile``
+and ``hallstatt_iso``, its manifest in ``base/manifest.json``, base revision ``bcdfd61``. It replaces
+release 1.1's placement and masks. Its first metal-only change (run 43) is made, but it moves M1 by 42
+via enclosure slivers, so release 1.2 is not released; until it is, the views and databases handed to
+the chip team are release 1.1's, and the next metal-only change starts from this base as described above.
 
 Release 1.1 is commit ``940c056``, built by run 39 (runs/24_release_1_1_signoff.rst), one ``make
 signoff`` from a clean checkout with the specification's lock beside it. Both levels are signed off:

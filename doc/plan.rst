@@ -929,7 +929,11 @@ before D.
 - A clear (1 to 0) is the old D AND ``pipe_rst_n``, from a spare AND2 or a NOR2
   with an INV.
 
-The change therefore uses 4 spares in the active set and 8 in the pending set.
+The change was planned to use 4 spares in the active set and 8 in the pending
+set. On the closed base (run 43) only ``outer_r2``'s pair met the rule for an
+exchange (which condition ``alpha``'s bits 5 and 4 miss was not traced), so 6
+bits of the active set and 8 of the pending set took 18 spare gates, 4 of them
+inverters before a NAND2.
 The bits with the least setup slack in the base choose first, each the nearest
 cluster that holds a way. Three path groups set that slack:
 
@@ -953,6 +957,15 @@ with the top's limits and the base's modes, macros and scan settings.
 - ``[frozen]`` compares the final layout with the base's final database
   (``base_layers``, ``placement``, ``pins``, ``pin_order``, ``outline``, and
   layer M1). Its goals hold cells added, removed, resized and moved to none.
+  Sign-off counts every V1 via as a change of M1, since a via's lower
+  enclosure is drawn on M1, so ``layer/M1`` fails for any change that connects
+  a pin anew; it is a ``tool:`` row of ``signoff/pending``. In its place
+  ``scripts/m1_mask.py`` compares the M1 of the changed GDS, merged over the
+  whole die, with the base's, and ``make signoff`` runs it and a copy of the
+  base with one M1 sliver added, which must fail. A V1 via whose enclosure
+  stands beyond the end of a pin changes that mask, so the change's route must
+  keep the base's vias and put new ones inside pins; run 43's route does not
+  (runs/28_release_1_2_metal_eco.rst).
 - The tile is not changed, so its final database is its base. Sign-off's
   ``[frozen]`` refuses a start that is the final layout itself ("frozen.start is
   the final layout itself"), so ``signoff/iso_tile.toml`` has no ``[frozen]``

@@ -150,9 +150,11 @@ with one delay buffer fewer than in release 1.1 (record 25).
 
 Port skew is 43.5 ps at FF, 1.1 ps under the limit, on the strip's ``u_tower_input.g_band[0].data[2]``
 (338.2 ps against a mean of 294.7 ps). The flow read the strip's registers at most 26.0 ps from the mean
-at FF (early arrivals) and 24.3 ps (late arrivals, in a session of FF alone, on the extraction before
-the ECO); the 19 ps between those and sign-off's reading are not traced, and a next base would hold the
-goal in the view that sign-off reads.
+at FF. The two means differ: sign-off's is the mean over all 3,627 registers of the top (507.3 ps at SS
+and 294.7 ps at FF, the top's mean in ``scripts/flat_timing.sh``'s insertion table to the 0.1 ps), the
+pass's the mean over the 523 port registers alone (321.1 ps at FF, late arrivals, on the extraction
+before the ECO). The pass therefore holds the strip near the wrong reference; a next base would
+measure from the mean over all registers, as sign-off does.
 
 Finding R1: where the estimate loses the gather path
 ----------------------------------------------------

@@ -504,3 +504,32 @@ the figure was not taken at that stage.
      - die 81,519
      - hold buffers 3,351 at the tree, 109 at global route
      - ``26_release_1_2_base_tile_edges.rst``
+   * - 42
+     - top, release 1.2's base: run 41's route with the fill stage's ECO again, its port-clock pass
+       judging FF and SS (``64f49b3``), then the final stage; main checkout (8 threads)
+     - SIGNOFF PASS at the top (29 passed, lock passed; the tile signed off again on ``64f49b3``, 28
+       passed): the base closed; 7 clock buffers to SLVT (run 41: 36), 223 cells new or resized, 444
+       nets routed again to 0 markers, 83 Vt swaps; manifest written
+     - +10.5 ps (sign-off); -69.3 ps routed before the ECO; +9.21 ps at the flow's end
+     - 0 (sign-off)
+     - +7.4 ps (sign-off); +8.24 ps at the flow's end
+     - 0
+     - 0
+     - die 81,519
+     - cell area 3,450 um2
+     - ``27_release_1_2_base_closed.rst``
+   * - 43
+     - top, the metal-only change of the reset configuration on run 42's base, ``make eco-final``
+       (8 threads); a first attempt left 18 new nets without wires
+     - 16 bits: 2 by exchanged reset gates, 14 on 18 spares (0.9 to 22.1 um), 50 nets routed again to
+       0 markers; sign-off of ``hallstatt_iso_eco``: all but ``frozen`` (``layer/M1``, 45 V1 vias) and
+       ``record`` passed, equivalence with the new RTL passed and failed against the base netlist (16
+       registers); the M1 mask differs by 42 via enclosure slivers (``scripts/m1_mask.py``)
+     - +9.6 ps (sign-off)
+     - 0
+     - +8.1 ps (sign-off)
+     - 0
+     - 0
+     - die 81,519
+     - 18 spares used, 206 and 42 ties left at the top
+     - ``28_release_1_2_metal_eco.rst``

@@ -15,6 +15,22 @@ hallstatt_iso,setup_slack_ns,0.010743
 hallstatt_iso,synth_cells,11840
 hallstatt_iso,timed_endpoints,19326
 hallstatt_iso,wire_length_um,385623
+hallstatt_iso_eco,bench_clean_event_cycles,196
+hallstatt_iso_eco,bench_event_cycles,214
+hallstatt_iso_eco,bench_latency_cycles,13
+hallstatt_iso_eco,cell_area_um2,3450.04
+hallstatt_iso_eco,clean_event_cycles,196
+hallstatt_iso_eco,core_area_um2,81453.9
+hallstatt_iso_eco,die_area_um2,81518.8
+hallstatt_iso_eco,excepted_endpoints,0
+hallstatt_iso_eco,exceptions,2
+hallstatt_iso_eco,hold_slack_ns,0.008112
+hallstatt_iso_eco,period_ns,0.892
+hallstatt_iso_eco,power_mw,25.838
+hallstatt_iso_eco,setup_slack_ns,0.009615
+hallstatt_iso_eco,synth_cells,11985
+hallstatt_iso_eco,timed_endpoints,19362
+hallstatt_iso_eco,wire_length_um,385898
 iso_tile,bench_clean_event_cycles,196
 iso_tile,bench_event_cycles,214
 iso_tile,bench_latency_cycles,13

@@ -56,29 +56,36 @@ those of release 1.0 (run 27), item for item.
 Release 1.1 is signed off at both levels: **SIGNOFF PASS** for `iso_tile` and `hallstatt_iso` in the
 `make signoff` of `940c056` (run 39), and again with `signoff run --release`. Both views compare with
 flat timing within the 1.0 ps tolerance at every pin and port, corner and mode. It is the release that
-the chip team holds until release 1.2's base is closed.
+the chip team holds until release 1.2 is released.
 
-Release 1.2 is in progress (below). Its base is not closed, and no figure of release 1.2 is signed off.
+Release 1.2 is in progress (below). Its base is closed: **SIGNOFF PASS** for `iso_tile` and
+`hallstatt_iso` (run 42, runs/27_release_1_2_base_closed.rst), with its manifest in `base/manifest.json`.
+Base revision: `bcdfd61`, whose flow builds the base as `64f49b3` does. Release 1.2's base replaces
+release 1.1's masks: its placement and every layer up to M1 differ from release 1.1's, and release 1.2
+is that base with its first metal-only change. The change is made (run 43) but misses the M1 freeze
+(below), and no `make signoff` of release 1.2 has run.
 
 Open points:
 
-- Release 1.2's base: the top is not closed. Run 40 left 12 detailed-route violations, all in the
-  tiles' edge strips, and read setup -70.1 ps at SS on the routed extraction against -0.6 ps at global
-  route (R1 asks for 25 ps). Run 41 closed the strips (`tile_edges.tcl`) and planned the load buses'
-  route in the estimate: setup +0.73 ps at global route and -69.3 ps on the routed extraction, now on
-  one gather path from the north strip into the spine (the worst tile load pin -5.4 ps, TNS -160 ps
-  against run 40's -1,909 ps). Its detailed route ended with 6 markers, all against the strips; the
-  fill stage's ECO opened them, changed 205 cells (R1 allows 200) and routed to 0 markers, and the flow
-  ended on setup +9.22 ps and hold +4.81 ps with a final database and GDS, the first of release 1.2's
-  top. Its sign-off fails on port skew at SS in `func`: 86.2 ps against 44.6 ps, the tower port's
-  160 `strip_data` registers clocked 45 to 86 ps before the port registers' mean, after the routed
-  ECO moved clock buffers above the whole strip to SLVT for its late port registers
-  (runs/26_release_1_2_base_tile_edges.rst). The base is therefore not closed. The tile signs off (run 40: setup +5.4 ps, hold +8.9 ps,
-  9.5 ps of setup given away against release 1.1).
-- Hold inside the result FIFO: release 1.1 repairs it only in the ECO on the routed database (1,306
-  cells new or resized in run 39). Release 1.2's clock tree gives the slow gates of `u_result_fifo_0` a
-  buffer of their own (R2); on release 1.1's placement that left 16 of the 46 paths with hold buffers at
-  global route, and `u_result_fifo_1` is not mended.
+- The metal-only change moves M1 by 42 slivers of 18 by 11 nm (0.0083 um2 in all): the V1 vias of the
+  nets it routes again end beyond cell pins at other places than the base's vias. `scripts/m1_mask.py`,
+  which compares the merged M1 of the changed GDS with the base's, fails on it. Sign-off's `[frozen]`
+  item `layer/M1` fails as well; it counts every V1 via as an M1 change, so no change from V1 upwards
+  can pass it, and it stands in `signoff/pending` as a `tool:` row with the M1 comparison in its place
+  (runs/28_release_1_2_metal_eco.rst).
+- No `make signoff` of release 1.2 from a clean clone, no `--release` runs and no handoff of it.
+- Finding R1 is open: the top's global-route estimate reads the worst routed endpoint 70.0 ps better
+  than the routed extraction (25 ps asked), and the base's routed ECO changed 223 cells (200 asked). On
+  that path the gap is capacitance per layer: long M7 and strip-to-spine runs with more coupling than
+  the layer value, the clock nets' double-spaced M4 runs with less. Routes follow their global routes
+  within 10% (record 27).
+- Port skew at FF is 43.5 ps against 44.6 ps in the base's sign-off, where the flow read the strip's
+  registers at 26 ps: the routed ECO's pass measures from the port registers' mean, sign-off from the
+  mean over all registers (record 27). The pass is not changed for this base.
+- Hold inside the result FIFO (R2, in part): on the base's routed top before its ECO the 1,084 scan
+  inputs of both FIFOs see their capturing clock at most 19.1 ps after the launching one (release 1.1:
+  about 90 ps) and meet hold at FF by +15.3 ps, but 892 of them are driven by a hold buffer from the
+  tree stage's repair, so "without hold buffers" is not shown.
 - Two mutants survive sign-off's draw at the top. `make test` proves that neither changes a port
   (`tests/formal/`, `doc/verification.rst`).
 - The views carry pessimism that a chip team pays: up to 7.5 ps of setup at SS into the tiles (3.7 to
@@ -89,21 +96,21 @@ Open points:
 
 Release 1.2 is a new base with spare cells at both levels, closed before routing, and the first change
 made on it in metal alone: the configuration registers reset to the planned physics setting
-(`inner_r2` 1, `outer_r2` 10, `rho` 6, `alpha` 26; were 1, 9, 0, 32). When it is closed, its base
-replaces release 1.1's masks. What stands now:
+(`inner_r2` 1, `outer_r2` 10, `rho` 6, `alpha` 26; were 1, 9, 0, 32). Its base is closed and replaces
+release 1.1's masks; the release is not made. What stands now:
 
 | part | state |
 |---|---|
-| spares | 14 top clusters and 12 tile clusters of 16 RVT cells (`flow/*/spares.tcl`), checked for reach, kinds, ties and channels by `scripts/check_floorplan.py`, each check seen to fail on a broken copy |
+| base | closed: run 42 (top, runs/27_release_1_2_base_closed.rst, on run 41's route) and run 40's tile, **SIGNOFF PASS** at both levels (top 30 passed, tile 28 passed, the lock check passing at both); base revision `bcdfd61` |
+| base against release 1.1 | top setup at SS +10.5 ps (1.1: +10.7), hold at FF +7.4 ps (+10.2); flat (`scripts/flat_timing.sh`) setup +7.4 ps at SS (+9.1), hold +7.4 ps at FF (+6.3); flat insertion 539.4 ps at SS (530.8), skew 58.6 ps at SS and 73.8 ps at FF (67.5, 52.3); port skew 30.3, 38.1, 43.5 ps at SS, TT, FF (at most 44.6); tile +5.4 and +8.9 ps (+14.9, +5.5; run 40); Vt mix RVT 84.0% and SLVT 1.3% (top), 79.1% and 1.5% (tile); IR 0.55% and 0.88% (top), 0.21% (tile); outlines as release 1.1 |
+| spares | 14 top clusters and 12 tile clusters of 16 RVT cells and 3 ties (`flow/*/spares.tcl`), checked for reach, kinds, ties and channels by `scripts/check_floorplan.py`, each check seen to fail on a broken copy |
+| manifest | `base/manifest.json` from `scripts/base_manifest.py`: tool versions, digests of the 60,410 placed cells of the top and the 44,142 of the tile, of the top's GDS layers up to M1 and of every layer of the tile; `make base-check` compares a rebuilt base with it, and fails on a DEF with one cell moved |
 | change | `eco/reset_values.patch` (RTL, model, bench), applied by `make eco-sources` to a copy; bench 11 of 11, coverage 100%, mutants 29 of 30 and 19 of 20 on the copy, in `make test` |
-| patch plan | `scripts/eco_plan.py` finds 16 changed register bits of 3,613 on run 40's base netlist, each a set or clear by the reset |
-| metal ECO | `eco/metal_eco.tcl` (reset gates exchanged, spares mapped by slack and distance, incremental route from M2), `signoff/hallstatt_iso_eco.toml` with `[frozen]` against the base; tried on run 40's routed top (not a closed base): one pair of reset gates exchanged (`alpha` 5 and 4), 14 bits on 18 spare gates within 0.5 to 26.8 um, 7 of them in the configuration clusters; its route left only the base's own 10 markers, so it stopped; not signed off, and no equivalence run |
-| manifest | `scripts/base_manifest.py` (tool versions, placed cells, GDS layers below V1 and M2); seen to fail on a DEF with one cell moved; no manifest is committed, since the base is not closed |
-| base | run 40 (`runs/25_release_1_2_base.rst`): tile signed off, top not closed; run 41 (`runs/26_release_1_2_base_tile_edges.rst`): top with the tile edge strips closed, final database and GDS (flow: setup +9.22 ps, hold +4.81 ps); sign-off fails on port skew (86.2 ps, at most 44.6 ps), so no manifest |
-| next build | the input ports but the tower's are repaired at 10 ps of hold margin, the rest at 18 ps (`PORT_HOLD_MARGIN`, `post_cts.tcl`); judged at the tree and global route stages on run 41's placement only: 2,544 and 8 hold buffers instead of 3,351 and 109, setup +0.93 ps and hold +17.94 ps at global route |
-| make signoff | once the base has its manifest, `make handoff` compares the rebuilt base with it (`make base-check`), makes the change (`make eco-final`), and the sign-off (`signoff/hallstatt_iso_eco.toml`), the views and the project checks read the changed top; `flow/signoff.sh` also shows the comparison failing on a moved cell. Not run yet, since there is no manifest |
-| tile frozen | the tile is not changed, and sign-off refuses a `[frozen]` start that is the final layout itself (tried on a copy of the tile's database: "frozen.start is the final layout itself"), so `signoff/iso_tile.toml` has no `[frozen]`; the manifest digests every cell and every GDS layer of the tile instead |
-| findings | R1 in part (94 to 69.5 ps of estimate gap in run 40, 80 ECO cells instead of 1,306; run 41 with the load buses planned in the estimate: the load pins mended, the gap still 70.0 ps on one strip-to-spine gather path, 205 ECO cells), R2 in part (run 40's routed FIFO shift paths: skew at most 19.6 ps, worst hold +14.2 ps at FF, but 844 of 1,084 with a hold buffer), R3 fixed, R4 proved; `doc/design_review.rst` |
+| metal ECO | run 43 (runs/28_release_1_2_metal_eco.rst): 16 register bits, two by exchanging the base's reset gates of `outer_r2[1:0]` and 14 on 18 spare gates at 0.9 to 22.1 um, setup at SS 335.6 to 626.4 ps into them; 50 nets routed again to 0 markers; spares left at the top 206 and 42 ties (18 used), in each tile all 192 |
+| ECO sign-off | `signoff/hallstatt_iso_eco.toml`: SIGNOFF OPEN, 29 passed, open `frozen` (`layer/M1`); cells added, removed, resized and moved 0; setup at SS +9.6 ps, hold at FF +8.1 ps, port skew 43.4 ps at FF; equivalence with the new RTL passed, and against the base netlist failed on the 16 changed registers (run once) |
+| M1 | the change moves M1 by 42 via enclosure slivers (`scripts/m1_mask.py` fails); `[frozen]` `layer/M1` fails on 45 V1 vias and is a `tool:` row of `signoff/pending` |
+| make signoff | not run for release 1.2; it compares the rebuilt base with the manifest (`make base-check`), makes the change (`make eco-final`), signs off both levels and runs the M1 comparison and its failing copy |
+| findings | R1 open (70.0 ps and 223 cells, capacitance per layer; record 27), R2 in part, R3 fixed, R4 proved; `doc/design_review.rst` |
 
 ## Release 1.1
 
