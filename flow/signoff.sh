@@ -79,13 +79,14 @@ truncated_top_view() {
 # Views with every setup and hold check 20 ps low must fail their comparison with flat timing on optimism.
 optimistic_views() {
     local name=$1 option=$2 pattern=$3 lower view
+    shift 3
     local folder=build/signoff_logs/optimistic_$name
     rm -rf "$folder" && mkdir -p "$folder" || return 1
     for lower in ss ff; do
         view=${pattern//\{lower\}/$lower}
         python3 tests/faults/lower_checks.py "$view" "$folder/$(basename "$view")" || return 1
     done
-    ! scripts/$name.sh "$option" "$folder/$(basename "$pattern")" --runs "SS:max FF:min" --jobs "$cores" \
+    ! scripts/$name.sh "$option" "$folder/$(basename "$pattern")" "$@" --runs "SS:max FF:min" --jobs "$cores" \
         --out "$folder/out" >"$folder.log" 2>&1 &&
         grep "^$name: FAIL .* read more slack on the views than flat" "$folder.log"
 }
