@@ -144,3 +144,45 @@ pin (``detailed_route -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1``) st
 among them pins of nets that the change does not touch, have no access point with the via inside the
 pin (``DRT-1231``). Meeting the freeze needs a route that keeps every base via of the nets it changes and puts
 each new via inside its pin or on a base via's place; that is not built.
+
+Run 44: make signoff on the main checkout's build
+-------------------------------------------------
+
+``make signoff NUM_CORES=8`` ran on the main checkout's build, 11:34 to 13:30 UTC (1 h 56 min), with
+every database up to date, so nothing was rebuilt. It is not the release's run, which starts from a
+clean clone and rebuilds the base. It wrote every view of both levels (the top's from the changed
+database) and ran the project's 32 steps: 28 passed and 4 failed.
+
+.. code-block:: text
+
+   --- base-manifest: pass (80 s)                 the rebuilt base against base/manifest.json
+   --- base-manifest-fault: pass (62 s)           a DEF with one cell moved fails it
+   --- eco-m1-mask: FAIL (260 s)                  the change's M1 against the base's (42 slivers)
+   --- eco-m1-mask-fault: pass (231 s)            the base with one M1 sliver fails it
+   --- tile-signoff: pass (432 s)                 SIGNOFF PASS iso_tile: 27 passed
+   --- top-signoff: pass (1522 s)                 SIGNOFF OPEN hallstatt_iso_eco: 29 passed; open: frozen
+   --- model-vs-flat-optimistic: FAIL (1 s)       model_vs_flat: missing file .../signoff/hallstatt_iso/...
+   --- vt-insertion: FAIL (0 s)                   no git checkout holds .../build/.../eco/6_final.odb
+   --- top-floorplan-final: FAIL (4 s)            21341 cells within 27.8 um of a spare cluster, worst
+                                                  wire11353 (spare_strip_5), planned 25 um
+   signoff: 28 passed, 4 failed
+
+- ``eco-m1-mask`` fails because the change moves M1 (above).
+- ``model-vs-flat-optimistic`` lowered the tiles' views but timed the top from the default sign-off
+  folder, which holds no top once the change is made: the step dropped the top's layout options.
+  ``202b470`` passes them on, and the mended command, run alone on this build, fails on the lowered
+  views as it must (``4544 pins read more slack on the views than flat by over 1.0 ps``).
+- ``vt-insertion`` names the checkout that holds each database, and this checkout's ``build`` is a
+  link to a folder outside it. In a clean clone ``build`` is a folder of the checkout, as in release
+  1.1's run; the step was not run that way here.
+- ``top-floorplan-final`` fails on the base's final database too, without the change: its worst cell
+  stands 27.8 um from a cluster's centre, against 23.0 um on the placed database, which passes. The
+  cells that the tree, the global route's repair and the routed ECO add after placement are the
+  difference; which of them stand beyond 25 um was not listed.
+
+Read on the changed top, flat timing passed in every mode (setup +7.8 ps at SS, hold +8.1 ps at FF;
+flat insertion 539.7 ps at SS, skew 59.0 ps at SS and 73.8 ps at FF), and both view comparisons passed:
+the tiles' views read at most 0.3 ps more slack than flat timing (FF setup, ``u_tile_3/result_sum[8]``),
+the top's at most 0.1 ps (TT, ``res1_valid``), over every corner and mode. ``scripts/check_views.sh``
+read every handed-off view back and passed, and the scan shift simulation through every chain passed on
+the changed top's netlist.

@@ -533,3 +533,17 @@ the figure was not taken at that stage.
      - die 81,519
      - 18 spares used, 206 and 42 ties left at the top
      - ``28_release_1_2_metal_eco.rst``
+   * - 44
+     - both, ``make signoff NUM_CORES=8`` on the main checkout's build (nothing rebuilt), 1 h 56 min
+     - tile SIGNOFF PASS (27 passed), changed top SIGNOFF OPEN (29 passed, ``frozen`` open); 28 of 32
+       project steps: the M1 comparison, the views' optimism fault (a script fault, mended in
+       ``202b470``), the Vt report (the build outside the checkout) and the final spare reach (27.8 um,
+       planned 25) failed; views within 0.3 ps (tiles) and 0.1 ps (top) of flat timing
+     - +9.6 ps (sign-off); flat +7.8 ps
+     - 0
+     - +8.1 ps (sign-off and flat)
+     - 0
+     - 0
+     - die 81,519
+     - spares left 206 and 42 ties at the top
+     - ``28_release_1_2_metal_eco.rst``

@@ -74,6 +74,9 @@ Open points:
   can pass it, and it stands in `signoff/pending` as a `tool:` row with the M1 comparison in its place
   (runs/28_release_1_2_metal_eco.rst).
 - No `make signoff` of release 1.2 from a clean clone, no `--release` runs and no handoff of it.
+- Spare reach on the final top: the cells added after placement (tree, global-route repair, routed
+  ECO) leave the worst cell 27.8 um from a spare cluster's centre (`wire11353`, `spare_strip_5`),
+  against 25 um planned; the placed top passes at 23.0 um (`scripts/check_floorplan.py --final`, run 44).
 - Finding R1 is open: the top's global-route estimate reads the worst routed endpoint 70.0 ps better
   than the routed extraction (25 ps asked), and the base's routed ECO changed 223 cells (200 asked). On
   that path the gap is capacitance per layer: long M7 and strip-to-spine runs with more coupling than
@@ -109,7 +112,7 @@ release 1.1's masks; the release is not made. What stands now:
 | metal ECO | run 43 (runs/28_release_1_2_metal_eco.rst): 16 register bits, two by exchanging the base's reset gates of `outer_r2[1:0]` and 14 on 18 spare gates at 0.9 to 22.1 um, setup at SS 335.6 to 626.4 ps into them; 50 nets routed again to 0 markers; spares left at the top 206 and 42 ties (18 used), in each tile all 192 |
 | ECO sign-off | `signoff/hallstatt_iso_eco.toml`: SIGNOFF OPEN, 29 passed, open `frozen` (`layer/M1`); cells added, removed, resized and moved 0; setup at SS +9.6 ps, hold at FF +8.1 ps, port skew 43.4 ps at FF; equivalence with the new RTL passed, and against the base netlist failed on the 16 changed registers (run once) |
 | M1 | the change moves M1 by 42 via enclosure slivers (`scripts/m1_mask.py` fails); `[frozen]` `layer/M1` fails on 45 V1 vias and is a `tool:` row of `signoff/pending` |
-| make signoff | not run for release 1.2; it compares the rebuilt base with the manifest (`make base-check`), makes the change (`make eco-final`), signs off both levels and runs the M1 comparison and its failing copy |
+| make signoff | not run for release 1.2 from a clean clone. Run 44, on the main checkout's build with nothing rebuilt (1 h 56 min): the base matched its manifest, tile SIGNOFF PASS, changed top SIGNOFF OPEN (`frozen`), 28 of 32 project steps; failed: the M1 comparison, the views' optimism fault (a script fault, mended in `202b470`), the Vt report (this checkout's `build` lies outside it) and the spare reach on the final top (27.8 um, planned 25); views within 0.3 ps (tiles) and 0.1 ps (top) of flat timing in every corner and mode |
 | findings | R1 open (70.0 ps and 223 cells, capacitance per layer; record 27), R2 in part, R3 fixed, R4 proved; `doc/design_review.rst` |
 
 ## Release 1.1
