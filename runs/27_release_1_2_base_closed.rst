@@ -102,6 +102,9 @@ the ``levels`` check finds the tile's own run) passed every check, and the tile'
    PASS  drc          3 of 3 items passed, 1998 s
    PASS  mutants      2 of 2 items passed, 1122 s
 
+``signoff run --release`` on each level, each in a folder of its own beside the other, passed too:
+``SIGNOFF PASS iso_tile: 28 passed`` and ``SIGNOFF PASS hallstatt_iso: 30 passed``.
+
 Two earlier runs of the top's sign-off on the same database failed. The first (37 min) passed every
 check but ``record``: the cell area (3,450 against 3,562.5 um2) and the wire length (385,620 against
 411,430 um) moved more than 2% from release 1.1's figures in ``runs/signoff.csv``, and were renewed with

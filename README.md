@@ -104,7 +104,7 @@ release 1.1's masks; the release is not made. What stands now:
 
 | part | state |
 |---|---|
-| base | closed: run 42 (top, runs/27_release_1_2_base_closed.rst, on run 41's route) and run 40's tile, **SIGNOFF PASS** at both levels (top 30 passed, tile 28 passed, the lock check passing at both); base revision `bcdfd61` |
+| base | closed: run 42 (top, runs/27_release_1_2_base_closed.rst, on run 41's route) and run 40's tile, **SIGNOFF PASS** at both levels (top 30 passed, tile 28 passed, the lock check passing at both), and again with `signoff run --release` (top 30 passed, tile 28 passed); base revision `bcdfd61` |
 | base against release 1.1 | top setup at SS +10.5 ps (1.1: +10.7), hold at FF +7.4 ps (+10.2); flat (`scripts/flat_timing.sh`) setup +7.4 ps at SS (+9.1), hold +7.4 ps at FF (+6.3); flat insertion 539.4 ps at SS (530.8), skew 58.6 ps at SS and 73.8 ps at FF (67.5, 52.3); port skew 30.3, 38.1, 43.5 ps at SS, TT, FF (at most 44.6); tile +5.4 and +8.9 ps (+14.9, +5.5; run 40); Vt mix RVT 84.0% and SLVT 1.3% (top), 79.1% and 1.5% (tile); IR 0.55% and 0.88% (top), 0.21% (tile); outlines as release 1.1 |
 | spares | 14 top clusters and 12 tile clusters of 16 RVT cells and 3 ties (`flow/*/spares.tcl`), checked for reach, kinds, ties and channels by `scripts/check_floorplan.py`, each check seen to fail on a broken copy |
 | manifest | `base/manifest.json` from `scripts/base_manifest.py`: tool versions, digests of the 60,410 placed cells of the top and the 44,142 of the tile, of the top's GDS layers up to M1 and of every layer of the tile; `make base-check` compares a rebuilt base with it, and fails on a DEF with one cell moved |
