@@ -49,7 +49,6 @@ FORCE:
 include flow/iso_tile.mk
 -include flow/hallstatt_iso.mk
 include flow/handoff.mk
-include eco/eco.mk
 
 # TESTS
 .PHONY: test

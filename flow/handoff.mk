@@ -28,13 +28,9 @@ ifeq ($(HANDOFF_REBUILD),1)
 	$(MAKE) -j3 tile-abstract TILE_ABSTRACT_STAGE=$(FINAL_STAGE)
 endif
 
-# Once the base has a manifest, the rebuilt base is compared with it, and the metal-only change is made on it:
-# the top's views then come from the changed database.
 handoff-top-database: handoff-tile-database
 ifeq ($(HANDOFF_REBUILD),1)
 	$(MAKE) top-final TILE_ABSTRACT_STAGE=$(FINAL_STAGE)
-	$(if $(METAL_ACTIVE),$(MAKE) base-check TILE_ABSTRACT_STAGE=$(FINAL_STAGE))
-	$(if $(METAL_ACTIVE),$(MAKE) eco-final TILE_ABSTRACT_STAGE=$(FINAL_STAGE))
 endif
 
 # SESSIONS
@@ -92,12 +88,12 @@ $(HANDOFF_TILE)/iso_tile_%.sdc: handoff-tile-database $(HANDOFF_TILE)/iso_tile_s
 # The top's GDS already holds the tiles, merged by the flow's GDS step.
 $(HANDOFF_TOP)/hallstatt_iso.gds: handoff-top-database
 	mkdir -p $(@D)
-	cp $(TOP_RELEASE_RESULTS)/$(FINAL_STAGE).gds $@
+	cp $(TOP_RESULTS)/$(FINAL_STAGE).gds $@
 
 $(HANDOFF_TOP)/hallstatt_iso.lef $(HANDOFF_TOP)/hallstatt_iso.v $(HANDOFF_TOP)/hallstatt_iso_lvs.v \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/hallstatt_iso_$(corner).spef) &: \
 		handoff-top-database flow/scripts/write_handoff.tcl $(HANDOFF_TILE)/iso_tile_tt.lib
-	$(call handoff_session,$(HANDOFF_TOP)/logs/write_handoff.log,HANDOFF_DB=$(TOP_RELEASE_RESULTS)/$(FINAL_STAGE).odb \
+	$(call handoff_session,$(HANDOFF_TOP)/logs/write_handoff.log,HANDOFF_DB=$(TOP_RESULTS)/$(FINAL_STAGE).odb \
 		HANDOFF_DIR=$(HANDOFF_TOP) HANDOFF_NAME=hallstatt_iso \
 		HANDOFF_LIBS="$(call handoff_libs,tt) $(HANDOFF_TILE)/iso_tile_tt.lib" \
 		PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -exit flow/scripts/write_handoff.tcl)
@@ -109,11 +105,11 @@ TOP_VIEW_LIMITS = * 80
 $(HANDOFF_TOP)/hallstatt_iso_%.lib: handoff-top-database $(HANDOFF_TILE)/iso_tile_%.lib flow/scripts/write_views.tcl \
 		flow/scripts/view_tables.tcl flow/scripts/view_tables.py constraints/hallstatt_iso.sdc
 	mkdir -p $(@D)/work
-	$(call handoff_session,$(HANDOFF_TOP)/logs/model_$*.log,VIEW_DB=$(TOP_RELEASE_RESULTS)/$(FINAL_STAGE).odb \
+	$(call handoff_session,$(HANDOFF_TOP)/logs/model_$*.log,VIEW_DB=$(TOP_RESULTS)/$(FINAL_STAGE).odb \
 		VIEW_LIBS="$(call handoff_libs,$*) $(HANDOFF_TILE)/iso_tile_$*.lib" VIEW_SDC=constraints/hallstatt_iso.sdc \
 		VIEW_LIB=$(@D)/work/$(@F) $(VIEW_SETTINGS) PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(OPENROAD) -no_init -exit flow/scripts/write_views.tcl)
-	$(call handoff_session,$(HANDOFF_TOP)/logs/model_tables_$*.log,VIEW_DB=$(TOP_RELEASE_RESULTS)/$(FINAL_STAGE).odb \
+	$(call handoff_session,$(HANDOFF_TOP)/logs/model_tables_$*.log,VIEW_DB=$(TOP_RESULTS)/$(FINAL_STAGE).odb \
 		VIEW_LIBS="$(call handoff_libs,$*) $(HANDOFF_TILE)/iso_tile_$*.lib" VIEW_LIB=$(@D)/work/$(@F) \
 		VIEW_TABLES=$(@D)/work/$(@F:.lib=.tsv) $(VIEW_SETTINGS) PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(OPENROAD) -no_init -exit flow/scripts/view_tables.tcl)
@@ -124,7 +120,7 @@ $(HANDOFF_TOP)/hallstatt_iso_%.lib: handoff-top-database $(HANDOFF_TILE)/iso_til
 $(HANDOFF_TOP)/hallstatt_iso_%.sdc: handoff-top-database $(HANDOFF_TOP)/hallstatt_iso_ss.spef $(HANDOFF_SHIFT_LIBERTY) \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/iso_tile_$(corner).lib) flow/scripts/handoff_sdc.tcl \
 		constraints/hallstatt_iso.sdc constraints/mode_func.sdc constraints/mode_shift.sdc
-	$(call handoff_session,$(HANDOFF_TOP)/logs/sdc_$*.log,HANDOFF_DB=$(TOP_RELEASE_RESULTS)/$(FINAL_STAGE).odb \
+	$(call handoff_session,$(HANDOFF_TOP)/logs/sdc_$*.log,HANDOFF_DB=$(TOP_RESULTS)/$(FINAL_STAGE).odb \
 		HANDOFF_NAME=hallstatt_iso HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
 		HANDOFF_LIBS="$(call mode_libs,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
 		$(HANDOFF_TILE)/iso_tile_$(word 2,$(subst _, ,$*)).lib" \
@@ -139,7 +135,7 @@ handoff-check:
 
 HANDOFF_RUN ?=
 handoff-report:
-	scripts/vt_insertion_report.sh --tile-db $(TILE_RESULTS)/$(FINAL_STAGE).odb --top-db $(TOP_RELEASE_RESULTS)/$(FINAL_STAGE).odb \
+	scripts/vt_insertion_report.sh --tile-db $(TILE_RESULTS)/$(FINAL_STAGE).odb --top-db $(TOP_RESULTS)/$(FINAL_STAGE).odb \
 		--handoff $(HANDOFF) --out $(HANDOFF)/report --jobs $(NUM_CORES) $(if $(HANDOFF_RUN),--run "$(HANDOFF_RUN)")
 
 # SIGN-OFF

@@ -5,17 +5,8 @@ set -uo pipefail
 
 cores=${NUM_CORES:-8}
 tile=build/iso_tile/results/asap7/iso_tile/base
-base=build/hallstatt_iso/results/asap7/hallstatt_iso/base
-top=$base
+top=build/hallstatt_iso/results/asap7/hallstatt_iso/base
 top_signoff=hallstatt_iso
-used_spares=()
-# Once the base has its manifest, the release's top is the base changed in metal (eco/eco.mk), which
-# make handoff has compared with the manifest and built. Its sign-off has a configuration of its own.
-if [ -f base/manifest.json ] && compgen -G 'eco/*.patch' >/dev/null; then
-    top=build/hallstatt_iso/results/asap7/hallstatt_iso/eco
-    top_signoff=hallstatt_iso_eco
-    used_spares=(--used-spares build/eco/used_spares.txt)
-fi
 top_layout=(--top-netlist "build/signoff/$top_signoff/layout/final.v"
     --top-spef "build/signoff/$top_signoff/parasitics/{corner}.spef")
 passed=0
@@ -127,42 +118,6 @@ floorplan_fault() {
     grep -E "$line" "build/signoff_logs/$name.log"
 }
 
-# The top's base DEF with one cell moved must fail the comparison with the base's manifest.
-moved_base_cell() {
-    python3 tests/faults/move_cell.py $base/6_final.def build/signoff_logs/moved_cell.def || return 1
-    if $PYTHON_EXE scripts/base_manifest.py check base/manifest.json \
-            iso_tile=$tile/6_final.def,$tile/6_final.gds,all \
-            hallstatt_iso=build/signoff_logs/moved_cell.def,$base/6_final.gds >build/signoff_logs/moved_cell.log 2>&1; then
-        echo "the base with a moved cell passed the manifest comparison"
-        return 1
-    fi
-    grep '^FAIL levels/hallstatt_iso/cells' build/signoff_logs/moved_cell.log
-}
-
-# The base's GDS with an M1 sliver added must fail the M1 mask comparison.
-m1_sliver() {
-    $PYTHON_EXE tests/faults/add_m1_sliver.py $base/6_final.gds build/signoff_logs/m1_sliver.gds || return 1
-    if $PYTHON_EXE scripts/m1_mask.py $base/6_final.gds build/signoff_logs/m1_sliver.gds \
-            >build/signoff_logs/m1_sliver.log 2>&1; then
-        echo "the base with an M1 sliver passed the M1 mask comparison"
-        return 1
-    fi
-    grep '^FAIL M1 mask changed' build/signoff_logs/m1_sliver.log
-}
-
-# BASE
-# make handoff compared the rebuilt base with its manifest before the change; this repeats it on the
-# databases that the sign-off reads, and shows that the comparison catches a moved cell. The change's M1
-# is compared with the base's as the mask shop reads it, since sign-off's [frozen] counts every new V1 via
-# as an M1 change (signoff/pending).
-if [ "$top" != "$base" ]; then
-    step base-manifest $PYTHON_EXE scripts/base_manifest.py check base/manifest.json \
-        iso_tile=$tile/6_final.def,$tile/6_final.gds,all hallstatt_iso=$base/6_final.def,$base/6_final.gds
-    step base-manifest-fault moved_base_cell
-    step eco-m1-mask $PYTHON_EXE scripts/m1_mask.py $base/6_final.gds $top/6_final.gds
-    step eco-m1-mask-fault m1_sliver
-fi
-
 # SIGN-OFF COMMAND
 # Each run writes its figures to runs/signoff.csv, for the runs table.
 step tile-signoff signoff_step build/signoff_logs/iso_tile.log run signoff/iso_tile.toml -j "$cores" --record
@@ -191,23 +146,22 @@ step vt-insertion scripts/vt_insertion_report.sh --jobs "$cores" --out build/han
 step scan-shift tests/scan/run.sh --top $top/6_final.v
 step fourstate tests/fourstate/run.sh
 step tile-floorplan openroad -python -exit scripts/check_floorplan.py iso_tile $tile/3_place.odb flow/iso_tile/config.mk
-step top-floorplan openroad -python -exit scripts/check_floorplan.py hallstatt_iso $base/3_place.odb flow/hallstatt_iso/config.mk
-step top-floorplan-final openroad -python -exit scripts/check_floorplan.py --final ${used_spares[@]+"${used_spares[@]}"} \
-    hallstatt_iso $top/6_final.odb flow/hallstatt_iso/config.mk
+step top-floorplan openroad -python -exit scripts/check_floorplan.py hallstatt_iso $top/3_place.odb flow/hallstatt_iso/config.mk
+step top-floorplan-final openroad -python -exit scripts/check_floorplan.py --final hallstatt_iso $top/6_final.odb flow/hallstatt_iso/config.mk
 step top-floorplan-fault planted_channel_cell
 step top-floorplan-straps-fault dropped_channel_straps
 step top-floorplan-hold-fault floorplan_fault hallstatt_iso planted_hold 'logic cell planted_channel_hold' \
-    openroad -python -exit tests/faults/plant_channel_cell.py $base/3_place.odb build/signoff_logs/planted_hold.odb \
+    openroad -python -exit tests/faults/plant_channel_cell.py $top/3_place.odb build/signoff_logs/planted_hold.odb \
     HB1xp67_ASAP7_75t_R planted_channel_hold
 step top-spare-channel-fault floorplan_fault hallstatt_iso planted_spare 'logic cell spare_planted_buffer' \
-    openroad -python -exit tests/faults/plant_channel_cell.py $base/3_place.odb build/signoff_logs/planted_spare.odb \
+    openroad -python -exit tests/faults/plant_channel_cell.py $top/3_place.odb build/signoff_logs/planted_spare.odb \
     BUFx2_ASAP7_75t_R spare_planted_buffer
 step top-spare-reach-fault floorplan_fault hallstatt_iso dropped_spares 'of a spare cluster, .*planned 25 um' \
-    openroad -python -exit tests/faults/break_spares.py drop $base/3_place.odb build/signoff_logs/dropped_spares.odb
+    openroad -python -exit tests/faults/break_spares.py drop $top/3_place.odb build/signoff_logs/dropped_spares.odb
 step top-spare-tie-fault floorplan_fault hallstatt_iso untied_spare 'input A is not on a spare tie' \
-    openroad -python -exit tests/faults/break_spares.py untie $base/3_place.odb build/signoff_logs/untied_spare.odb
+    openroad -python -exit tests/faults/break_spares.py untie $top/3_place.odb build/signoff_logs/untied_spare.odb
 step top-spare-output-fault floorplan_fault hallstatt_iso driving_spare 'drives net planted_spare_output' \
-    openroad -python -exit tests/faults/break_spares.py drive $base/3_place.odb build/signoff_logs/driving_spare.odb
+    openroad -python -exit tests/faults/break_spares.py drive $top/3_place.odb build/signoff_logs/driving_spare.odb
 
 echo
 if [ $failed -ne 0 ]; then

@@ -92,11 +92,13 @@ def build(rng):
         for lane in lanes:
             lane.end()
 
-    # EVENT 0: reset values, tile corners, map edges, off the map
+    # EVENT 0: reset values and their threshold edges, tile corners, map edges, off the map
     towers = random_map(rng, 63)
     corners = [(e, p) for e in CORNER_ETA for p in CORNER_PHI]
     lanes[0].config(ADDRESS_ALPHA, 100)
     lanes[1].config(ADDRESS_ALPHA, 48)
+    add_edges(lanes[0], towers, config, [(12, 12), (3, 29)])
+    add_edges(lanes[1], towers, config, [(20, 4), (6, 35)])
     for k, (eta, phi) in enumerate(corners):
         lanes[k % 2].candidate(rng.randint(0, 1600), eta, phi)
     lanes[0].config(ADDRESS_OUTER_R2, 7)

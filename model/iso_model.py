@@ -35,9 +35,9 @@ SUM_MAX = 65535
 @dataclass(frozen=True)
 class Config:
     inner_r2: int = 1
-    outer_r2: int = 9
-    rho: int = 0
-    alpha: int = 32
+    outer_r2: int = 10
+    rho: int = 6
+    alpha: int = 26
 
 
 RESET_CONFIG = Config()

@@ -96,11 +96,11 @@ def test_lane1_write_stands():
 
 def test_stored_values():
     packets = [config_packet(0, 16), config_packet(1, 0xFFFF), config_packet(2, 0x1FF), config_packet(5, 3)]
-    assert model.next_config(model.RESET_CONFIG, packets, []) == Config(15, 15, 0xFF, 32)
+    assert model.next_config(model.RESET_CONFIG, packets, []) == Config(15, 15, 0xFF, 26)
 
 
 def test_configuration_takes_effect_next_event():
-    towers = [[(1, 0)] * COLUMNS for _ in range(model.MAP_ETA)]
+    towers = [[(10, 0)] * COLUMNS for _ in range(model.MAP_ETA)]
     beats = model.map_to_beats(towers) * 3
     lane0 = [
         model.encode_candidate(0, 12, 12, 1),
@@ -113,8 +113,8 @@ def test_configuration_takes_effect_next_event():
     ]
     lane1 = [model.encode_end(), model.encode_config(0, 2), model.encode_end(), model.encode_end()]
     results0, results1, configs = model.run(beats, lane0, lane1)
-    assert configs == [Config(1, 9, 0, 32), Config(1, 15, 0, 32), Config(2, 15, 0, 32)]
-    assert results0 == [[(1, 0, 28), (2, 0, 28)], [(3, 0, 44)], []]
+    assert configs == [Config(1, 10, 6, 26), Config(1, 15, 6, 26), Config(2, 15, 6, 26)]
+    assert results0 == [[(1, 0, 144), (2, 0, 144)], [(3, 0, 176)], []]
     assert results1 == [[], [], []]
 
 

@@ -23,9 +23,9 @@ module iso_config
 
   // RESET SETTING
   localparam logic [RADIUS_BITS-1:0] RESET_INNER_R2 = 4'd1;
-  localparam logic [RADIUS_BITS-1:0] RESET_OUTER_R2 = 4'd9;
-  localparam logic [RHO_BITS-1:0] RESET_RHO = 8'd0;
-  localparam logic [ALPHA_BITS-1:0] RESET_ALPHA = 8'd32;
+  localparam logic [RADIUS_BITS-1:0] RESET_OUTER_R2 = 4'd10;
+  localparam logic [RHO_BITS-1:0] RESET_RHO = 8'd6;
+  localparam logic [ALPHA_BITS-1:0] RESET_ALPHA = 8'd26;
 
   logic [1:0][RADIUS_BITS-1:0] radius_value;
   logic [REGISTERS-1:0] lane0_write;

@@ -296,23 +296,21 @@ module hallstatt_iso_tb;
       end
     endfunction
 
-    // Finds the pt at which the flag turns, from the source map and the intended configuration.
-    function int boundary_pt(int event_index, int eta, int phi);
-      int setting [4];
+    // Finds the pt at which the flag turns on one source map.
+    function int boundary_pt(int map_index, int setting [4], int eta, int phi);
       int low;
       int high;
       logic [RESULT_BITS-1:0] result;
-      intended_config(event_index, setting);
       low = 0;
       high = 16383;
-      result = isolation(source_maps, event_index, setting, high, eta, phi, 0);
+      result = isolation(source_maps, map_index, setting, high, eta, phi, 0);
       if (!result[16]) begin
         return -1;
       end
       while (low < high) begin
         int middle;
         middle = (low + high) / 2;
-        result = isolation(source_maps, event_index, setting, middle, eta, phi, 0);
+        result = isolation(source_maps, map_index, setting, middle, eta, phi, 0);
         if (result[16]) begin
           high = middle;
         end
@@ -324,9 +322,9 @@ module hallstatt_iso_tb;
     endfunction
 
     // Pushes a candidate just isolated and one just not, where the map allows.
-    function void push_boundary_pair(int lane, int event_index, int eta, int phi);
+    function void push_pair_at(int lane, int map_index, int setting [4], int eta, int phi);
       int pt;
-      pt = boundary_pt(event_index, eta, phi);
+      pt = boundary_pt(map_index, setting, eta, phi);
       if (pt > 0) begin
         push_candidate(lane, pt, eta, phi);
         push_candidate(lane, pt - 1, eta, phi);
@@ -336,6 +334,13 @@ module hallstatt_iso_tb;
       end
     endfunction
 
+    // The generator's events follow its maps, with no reset between.
+    function void push_boundary_pair(int lane, int event_index, int eta, int phi);
+      int setting [4];
+      intended_config(event_index, setting);
+      push_pair_at(lane, event_index, setting, eta, phi);
+    endfunction
+
     function int urand(int low, int high);
       return int'($urandom_range(high, low));
     endfunction
@@ -343,9 +348,9 @@ module hallstatt_iso_tb;
     function int reset_value(int address);
       case (address)
         0: return 1;
-        1: return 9;
-        2: return 0;
-        default: return 32;
+        1: return 10;
+        2: return 6;
+        default: return 26;
       endcase
     endfunction
 
@@ -464,6 +469,33 @@ module hallstatt_iso_tb;
       push_packet(1, kind_word(KIND_RESERVED));
       push_candidates(0, 6, PLACE_OFF_MAP);
       push_candidates(1, 6, PLACE_OFF_MAP);
+    endfunction
+
+    // An event on a new map with its flag edges taken at the given setting. Small pt keeps iso above
+    // zero, so that rho and the radii show in the sums.
+    function void setting_event(int setting [4]);
+      int map_index;
+      push_map(MAP_SPARSE);
+      map_index = source_maps.size() / EVENT_BEATS - 1;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int k = 0; k < 6; k++) begin
+          int eta;
+          int phi;
+          place(PLACE_UNIFORM, eta, phi);
+          push_candidate(lane, urand(0, 63), eta, phi);
+          place(PLACE_UNIFORM, eta, phi);
+          push_pair_at(lane, map_index, setting, eta, phi);
+        end
+        push_end(lane);
+      end
+    endfunction
+
+    function void reset_setting_event();
+      int setting [4];
+      for (int a = 0; a < 4; a++) begin
+        setting[a] = reset_value(a);
+      end
+      setting_event(setting);
     endfunction
 
     function void random_traffic(int events);
@@ -1794,10 +1826,19 @@ module hallstatt_iso_tb;
     int offset;
     int marker;
     int source_base;
-    watchdog_edges = 16000;
+    int waited;
+    int written [2][2][4] = '{'{'{0, 15, 20, 90}, '{2, 13, 21, 91}}, '{'{1, 5, 30, 150}, '{3, 8, 31, 151}}};
+    int lane0_alone [4] = '{0, 5, 40, 60};
+    watchdog_edges = 18000;
     verbose_resets = 1'b1;
     set_sinks(100);
     start_run();
+
+    // RESET SETTING, NO CONFIGURATION PACKETS
+    // The second event shows the pending set's reset values, copied at the end of the first.
+    source.reset_setting_event();
+    source.reset_setting_event();
+    drain();
 
     // RANDOM START STATES, MINIMUM AND LONGER RESETS
     for (int trial = 0; trial < 6; trial++) begin
@@ -1936,6 +1977,50 @@ module hallstatt_iso_tb;
     end
     tower_fill_until = 1 << 30;
     drain();
+
+    // RESET IN MID-TRAFFIC RESTORES THE RESET SETTING
+    // Event 1 runs on the values written in event 0 while both lanes write others into the pending
+    // set, and the reset comes in its QUERY with candidates in flight. An outer radius of 11 or 12
+    // selects the same towers as 10, so the pending value is 8. After the reset, two events send no
+    // configuration, or lane 0 alone writes in the first, which lane 1's writes before the reset
+    // must not block.
+    for (int variant = 0; variant < 2; variant++) begin
+      apply_reset(RESET_MINIMUM, 1'b1);
+      tower_fill_until = 0;
+      for (int e = 0; e < 2; e++) begin
+        source.push_map(MAP_SPARSE);
+        for (int lane = 0; lane < 2; lane++) begin
+          for (int a = 0; a < 4; a++) begin
+            source.push_packet(lane, source.config_word(a, written[e][lane][a]));
+          end
+          source.push_candidates(lane, e == 0 ? 10 : 40, PLACE_UNIFORM);
+          source.push_end(lane);
+        end
+      end
+      wait_phase(PHASE_QUERY, 1);
+      waited = 0;
+      while (!(config_write[0].exists(7) && config_write[1].exists(7)) && waited < 100) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      cycles(8);
+      if (waited >= 100 || outstanding() == 0) begin
+        fail("mid-traffic reset: the pending writes of event 1 or its candidates in flight are missing");
+      end
+      reset_now(RESET_MINIMUM, 1'b1);
+      if (variant == 0) begin
+        source.reset_setting_event();
+        source.reset_setting_event();
+      end
+      else begin
+        for (int a = 0; a < 4; a++) begin
+          source.push_packet(0, source.config_word(a, lane0_alone[a]));
+        end
+        source.reset_setting_event();
+        source.setting_event(lane0_alone);
+      end
+      drain();
+    end
   endtask
 
   // CONTENTION
@@ -2080,6 +2165,7 @@ module hallstatt_iso_tb;
   logic [RESULT_BITS-1:0] case_res1 [0:CASE_PACKETS-1];
 
   task automatic run_cases();
+    string case_folder;
     int events;
     int count [5];
     int beats;
@@ -2088,12 +2174,16 @@ module hallstatt_iso_tb;
     for (int k = 0; k < 6; k++) begin
       case_meta[k] = '0;
     end
-    $readmemh("tests/cases/model_meta.hex", case_meta);
-    $readmemh("tests/cases/model_towers.hex", case_towers);
-    $readmemh("tests/cases/model_lane0.hex", case_lane0);
-    $readmemh("tests/cases/model_lane1.hex", case_lane1);
-    $readmemh("tests/cases/model_res0.hex", case_res0);
-    $readmemh("tests/cases/model_res1.hex", case_res1);
+    // A copy of the bench reads the cases of its own copy (+cases=FOLDER).
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = "tests/cases";
+    end
+    $readmemh({case_folder, "/model_meta.hex"}, case_meta);
+    $readmemh({case_folder, "/model_towers.hex"}, case_towers);
+    $readmemh({case_folder, "/model_lane0.hex"}, case_lane0);
+    $readmemh({case_folder, "/model_lane1.hex"}, case_lane1);
+    $readmemh({case_folder, "/model_res0.hex"}, case_res0);
+    $readmemh({case_folder, "/model_res1.hex"}, case_res1);
     events = int'(case_meta[0]);
     for (int k = 0; k < 4; k++) begin
       count[k] = int'(case_meta[k + 1]);

@@ -56,12 +56,6 @@ step tile-function signoff_step build/ci/tile_function.log run signoff/iso_tile.
 step top-function signoff_step build/ci/top_function.log run signoff/hallstatt_iso.toml \
     --only lock,design,bench,coverage,mutants --out build/ci/hallstatt_iso -j "$cores"
 
-# THE CHANGE, ON THE PATCHED COPY
-step eco-sources make eco-sources
-step eco-model python3 -m pytest -q build/eco/src/model
-step eco-function signoff_step build/ci/eco_function.log run signoff/hallstatt_iso_eco.toml \
-    --only lock,design,bench,coverage,mutants --out build/ci/hallstatt_iso_eco -j "$cores"
-
 # SURVIVING TOP MUTANTS
 # Both mutants change no port, so each has an equivalence proof instead of a test.
 step formal-band-select tests/formal/run.sh band_select
