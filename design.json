@@ -33,6 +33,7 @@
       "+test=config",
       "+test=geometry",
       "+test=reset",
+      "+test=reset_edge",
       "+test=contention",
       "+test=cases"
     ]

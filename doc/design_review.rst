@@ -93,11 +93,17 @@ check or the project's own script that covers the finding.
      - Registered ``ready`` and the reset stages let ports transfer for up to 4
        cycles into reset.
      - serious
-     - ``rst_n`` goes unregistered (buffered) to each port's ready and valid
-       flop. A transfer at the first reset edge is discarded, as the
-       specification states.
+     - ``cand0_ready``, ``cand1_ready`` and ``tower_ready`` are each their
+       ready flop ANDed with ``rst_n``, so no packet or beat transfers at an
+       edge that samples ``rst_n`` low. ``res*_valid`` comes from flops that
+       ``rst_n`` clears at the first such edge. A result taken there is
+       delivered to the sorter and forgotten by the engine, which loses
+       nothing.
      - bench run test=reset (minimum-length resets started in each cycle of a
-       transfer, handshakes counted at each port)
+       transfer, handshakes counted at each port) and bench run
+       test=reset_edge (resets started while valid and ready are high on
+       ``cand0``, ``cand1`` and ``tower``, no handshake at the first reset
+       edge, the offered packet or beat taken first after the reset)
    * - L4
      - A reset of the engine alone while the sources run mid-event leaves maps
        and candidates one event apart.

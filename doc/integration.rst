@@ -50,36 +50,38 @@ Pins
 
 Every signal pin is a 24 nm wide strip on the outline that reaches 0.4 um into
 the block. The west and east pins sit in the band of the spine (y = 156.06 to
-174.16 um), and the tower-load pins are spread along the full north edge.
+174.16 um), and the tower-load pins are spread along the full north edge. The
+west pins are spread evenly over that band in the order of the table, so that
+both lane readys stand beside ``rst_n``.
 
-.. list-table:: Pins of ``hallstatt_iso`` (run 19)
+.. list-table:: Pins of ``hallstatt_iso``
    :header-rows: 1
    :widths: 34 10 8 32 8
 
    * - ports
      - edge
      - layer
-     - position along the edge (um)
+     - position along the edge (um), or order from the north
      - pins
-   * - ``cand0_valid``, ``cand0_ready``, ``cand0_data[47:0]``
+   * - ``cand0_data[47:0]``, ``cand0_valid``, ``cand0_ready``
      - west
      - M4
-     - y = 166.09 to 174.16
+     - 1st to 50th
      - 50
-   * - ``rst_n``, ``clk_core``, ``scan_en``
+   * - ``rst_n``, ``cand1_ready``, ``clk_core``, ``scan_en``
      - west
      - M4
-     - y = 165.95, 165.76, 165.61
-     - 3
-   * - ``cand1_valid``, ``cand1_ready``, ``cand1_data[47:0]``
+     - 51st to 54th
+     - 4
+   * - ``cand1_data[47:0]``, ``cand1_valid``
      - west
      - M4
-     - y = 157.36 to 165.42
-     - 50
+     - 55th to 103rd
+     - 49
    * - ``scan_in[7:0]``
      - west
      - M4
-     - y = 156.06 to 157.21
+     - 104th to 111th
      - 8
    * - ``tower_valid``, ``tower_ready``
      - north
@@ -108,8 +110,8 @@ the block. The west and east pins sit in the band of the spine (y = 156.06 to
      - 8
 
 The exact position of each pin is in the LEF. ``clk_core`` leaves the west edge
-at y = 165.756 um, at the west end of the spine, where the block's own clock
-trunk starts.
+in the middle of the spine band, at the west end of the spine, where the
+block's own clock trunk starts.
 
 Supply pins and bumps
 ~~~~~~~~~~~~~~~~~~~~~
@@ -433,6 +435,9 @@ corner a session, which gives the pins, their capacitance and the loads of the o
   ``max_clock_tree_path``).
 - The top's combinational arcs from ``scan_en`` to ``scan_out[7:0]`` are ``write_timing_model``'s (late
   only, at a 40 ps edge). ``scan_en`` is constant in both sign-off modes, so they are not timed there.
+- The top's combinational arcs from ``rst_n`` to ``cand0_ready``, ``cand1_ready`` and ``tower_ready``
+  are ``write_timing_model``'s as well. They are timed in ``func``, and a neighbouring block sees them as
+  paths from ``rst_n`` to the readys that it receives.
 
 .. list-table:: Edge ranges of the views
    :header-rows: 1
@@ -622,11 +627,19 @@ measured mean arrival is in the README.
 Ports and budgets
 -----------------
 
-Every output comes from a flop. Every input goes to a flop with at most a
-buffer in between, except the handshake inputs (``cand*_valid``,
-``tower_valid``, ``res*_ready``), which pass one level of handshake logic
-inside their budget. Budgets assume a BUFx2 driver and a 10 fF load at each
-port.
+Every output comes from a flop, except ``cand0_ready``, ``cand1_ready`` and
+``tower_ready``, which are each their ready flop ANDed with ``rst_n``. Every
+input goes to a flop with at most a buffer in between, except the handshake
+inputs (``cand*_valid``, ``tower_valid``, ``res*_ready``), which pass one level
+of handshake logic inside their budget, and ``rst_n``, which also reaches those
+three readys. Budgets assume a BUFx2 driver and a 10 fF load at each port.
+
+The path from ``rst_n`` to those three readys crosses the block in the same
+cycle. It keeps the budget of ``rst_n`` at its start and the ready's budget at
+its end, both as below, and the share left inside the block is derived in the
+Hallstatt-ISO interface notes, Timing at the ports. Each of the three ports
+has its own gate at its pin, and the top's timing views carry an arc from
+``rst_n`` to each (see `Timing views`_).
 
 .. list-table::
    :header-rows: 1
@@ -683,10 +696,12 @@ Reset
 together with the resets of the link block, the track stage and the
 sorter, for at least 8 cycles (8 rising edges with ``rst_n`` low).
 
-- Every port closes at the first edge that samples ``rst_n`` low. A transfer
-  at that edge still takes place at the port, and the source counts it as done,
-  but the engine discards it. A result taken at that edge is lost as well, and
-  the sorter, reset at the same time, drops it too.
+- ``cand0_ready``, ``cand1_ready`` and ``tower_ready`` are low in every cycle
+  in which ``rst_n`` is low, so no packet or beat transfers at an edge that
+  samples ``rst_n`` low, and the source keeps its packet or beat.
+- ``res0_valid`` and ``res1_valid`` fall at the first edge that samples
+  ``rst_n`` low. A result taken at that edge has reached the sorter, and the
+  engine forgets it.
 - The ports stay closed until the last of the three internal reset stages has
   been released after ``rst_n`` rises. Sources simply see ``ready`` low.
 - The engine then restarts in LOAD with the reset configuration, lane 0 holding

@@ -146,8 +146,9 @@ Every stream is valid/ready. A transfer takes place at a rising edge of
 - The engine follows the same rule on ``res0`` and ``res1``. A result stays on
   ``res*_data`` with ``res*_valid`` high until it is taken, however long
   ``res*_ready`` stays low.
-- Every ready and valid output comes from a flop and does not depend on the
-  other side's signal in the same cycle.
+- No ready or valid output depends on the other side's signal in the same
+  cycle (valid never on ready, ready never on valid). ``cand*_ready`` and
+  ``tower_ready`` also follow ``rst_n`` in the same cycle (see `Reset`_).
 
 
 Tower beats
@@ -378,11 +379,18 @@ transfers a 121st beat into an event. The edge that takes beat 119 starts QUERY.
 
 QUERY answers the candidates. The tower stream is closed and each lane takes
 packets until its end-of-event packet is decoded (a cycle after it is
-accepted, unless the lane is stalled). Because ``cand*_ready`` is registered,
-one more packet can transfer after the end-of-event packet. That packet
-belongs to the next event and waits in the lane until the next QUERY. A lane
-never takes more than that one packet between its end-of-event packet and the
-next QUERY. A lane that has ended waits for the other.
+accepted, unless the lane is stalled). A lane's ``cand*_ready`` rises at the
+edge after the one that takes beat 119 and falls at the edge that decodes its
+end-of-event packet. In between it is low only while the lane's two-packet
+input buffer is full behind a decoded candidate that waits to issue. A reset
+closes the lane in every cycle in which ``rst_n`` is low, and the lane stays
+closed until the first QUERY after the reset.
+
+Because ``cand*_ready`` falls only at the decoding edge, one more packet can
+transfer at that edge. That packet belongs to the next event and waits in the
+lane until the next QUERY. A lane never takes more than that one packet
+between its end-of-event packet and the next QUERY. A lane that has ended
+waits for the other.
 
 The engine leaves QUERY when both lanes have ended and no issued candidate can
 still read the tower registers, and LOAD of the next event starts at once
@@ -390,7 +398,8 @@ still read the tower registers, and LOAD of the next event starts at once
 the old map values already read and with the old active configuration.
 
 The engine does not count candidates, and an event may hold any number of
-them. The event slot of 504 cycles is kept by sending at most 64 candidates a
+them. Every packet, of any kind, takes one cycle of its lane. The event slot
+of 504 cycles is kept by sending at most 64 candidates and 64 other packets a
 lane (see `Latency and event time`_).
 
 
@@ -425,10 +434,11 @@ Each lane holds 20 credits, one for each result that it can keep (the result
 register and a 19-entry FIFO). A credit is taken at issue and returned when the
 result is taken at the port. With ``res*_ready`` high a lane sustains one
 result a cycle. When ``res*_ready`` is held low, the lane stops issuing once
-20 of its results are in flight or waiting, its own input stages fill and its
-``cand*_ready`` falls. Nothing is lost or reordered. The other lane keeps
-issuing at its full rate, because a lane without a credit does not request and
-therefore takes neither a tile nor priority.
+20 of its results are in flight or waiting, its own input stages (a decoded
+candidate and two packets) fill and its ``cand*_ready`` falls. Nothing is lost
+or reordered. The other lane keeps issuing at its full rate, because a lane
+without a credit does not request and therefore takes neither a tile nor
+priority.
 
 
 Latency and event time
@@ -462,14 +472,16 @@ Reset
 ``rst_n`` is sampled at rising edges of ``clk_core``. It is asserted together
 with the resets of the link block, the track stage and the sorter.
 
-Each port closes at the first edge that samples ``rst_n`` low. From that edge
-``cand0_ready``, ``cand1_ready``, ``tower_ready``, ``res0_valid`` and
-``res1_valid`` are low, and they stay low until the engine has left reset.
-Note that a transfer at that first edge still takes place at the port,
-because the ready or valid flop was set in the cycle before it. The engine
-discards it. A packet or beat accepted at that edge is dropped, and a result
-taken at that edge is forgotten by the engine (the sorter, reset at the same
-time, drops it too). Sources must count that transfer as done.
+A reset closes every port:
+
+- ``cand0_ready``, ``cand1_ready`` and ``tower_ready`` are low in every cycle
+  in which ``rst_n`` is low, so no packet or beat transfers at an edge that
+  samples ``rst_n`` low, and the source keeps its packet or beat.
+- ``res0_valid`` and ``res1_valid`` come from flops that clear at the first
+  edge that samples ``rst_n`` low. A result can therefore still be taken at
+  that edge. It is delivered to the sorter and the engine forgets it, which
+  loses nothing, so the result ports are closed by their valid flops alone.
+- All five stay low until the engine has left reset.
 
 The minimum reset length is 8 cycles (8 rising edges that sample ``rst_n``
 low). Inside the engine ``rst_n`` passes through three register stages, so the
@@ -484,8 +496,8 @@ flight. The engine restarts in LOAD with the reset configuration, lane 0
 priority and full credits. A reset returns the engine to the reset values of
 the configuration registers, whatever was written before it. Event 0 after the
 reset runs at them, and each register keeps its reset value until a packet
-after the reset writes it. ``tower_ready`` rises no later than the eighth edge
-after the first edge that samples ``rst_n`` high (the fourth as planned). The
+after the reset writes it. ``tower_ready`` rises no later than the seventh edge
+after the first edge that samples ``rst_n`` high (the third as planned). The
 lanes open at the first QUERY. A source that raises valid in the first cycle
 after reset, or at any time while ready is low, holds it until ready is high,
 and its packet or beat is taken once.
@@ -538,8 +550,11 @@ Where requests meet
      - the next map is loaded only when no issued candidate still reads the
        tower registers, and the active configuration is copied 16 cycles
        after QUERY ends
-   * - transfer at the first edge that samples ``rst_n`` low
-     - takes place at the port and is discarded by the engine
+   * - valid high at the first edge that samples ``rst_n`` low
+     - on ``cand0``, ``cand1`` and ``tower`` no transfer, because ready is low
+       while ``rst_n`` is low, and the source keeps its packet or beat. On
+       ``res0`` and ``res1`` the result is taken if ``res*_ready`` is high,
+       and the engine forgets it.
 
 
 Timing at the ports
@@ -581,9 +596,19 @@ before its next edge.
      - 3 ns
      - shift (10 ns)
 
-Every output comes from a flop. Every input goes to a flop with at most a
-buffer between, except ``cand*_valid``, ``tower_valid`` and ``res*_ready``,
-which may pass one level of handshake logic (the next state of a ready, the pop
-of a result register) within their budgets. ``rst_n`` also goes unregistered,
-through buffers only, to the flops that drive ``cand*_ready``,
-``tower_ready`` and ``res*_valid``.
+Every output comes from a flop, except ``cand0_ready``, ``cand1_ready`` and
+``tower_ready``. Each of these is its ready flop ANDed with ``rst_n``. Every
+input goes to a flop with at most a buffer between, except ``rst_n`` and the
+handshake inputs. ``cand*_valid``, ``tower_valid`` and ``res*_ready`` may pass
+one level of handshake logic (the next state of a ready, the pop of a result
+register) within their budgets. Besides its register stages (see `Reset`_),
+``rst_n`` goes unregistered, through buffers only, to the ready flops and to
+the flops that drive ``res*_valid``, and through the AND of each ready to
+``cand*_ready`` and ``tower_ready``.
+
+The path from the ``rst_n`` pin to the three readys is combinational. Outside
+the block it takes the input delay of ``rst_n`` and the output delay of the
+ready, both as in the table, with nothing relaxed. After the 27 ps setup
+uncertainty that leaves 892 - 400 - 400 - 27 = 65 ps inside the block at SS to
+``cand*_ready`` and 892 - 400 - 315 - 27 = 150 ps to ``tower_ready``, and the
+path's delay must fit these with the 5% late derate applied.

@@ -389,8 +389,11 @@ Pins
 ~~~~
 
 - Top: candidates, ``rst_n``, ``scan_en`` and ``scan_in`` on the west edge,
-  with ``clk_core`` on the west edge at the spine. Tower load on the north edge.
-  Results and ``scan_out`` on the east edge.
+  with ``clk_core`` on the west edge at the spine. From north to south the west
+  edge holds ``cand0_data``, ``cand0_valid``, ``cand0_ready``, ``rst_n``,
+  ``cand1_ready``, ``clk_core``, ``scan_en``, the other ``cand1`` pins and
+  ``scan_in``, so both lane readys stand beside ``rst_n``. Tower load on the
+  north edge. Results and ``scan_out`` on the east edge.
 - Tile: all signal pins on the edge that faces the spine (the south edge before
   mirroring). The tile has about 220 signal pins (160 of them for the load
   data), one every 0.3 um of a 68 um edge, against an M5 track every 48 nm.
@@ -569,6 +572,19 @@ All ports have 3 ns in ``shift``. The return signal of each interface carries
 the same budget as its data because it crosses the same distance. A port
 register that is clocked away from the mean loses its offset from these shares,
 and sign-off's clocks check keeps that offset small.
+
+The path from ``rst_n`` to ``cand*_ready`` and ``tower_ready`` goes through the
+block in one cycle, between two port budgets, so it has only the short share
+derived in the Hallstatt-ISO interface notes, Timing at the ports. Each of the
+three ports therefore gets its own gate after global placement
+(``flow/hallstatt_iso/port_close.tcl``). It is built from an inverter on the
+``rst_n`` port, a NOR2 with the ready flop's inverted output and a strong
+buffer onto the port, because a port may meet only buffers and inverters. The
+lanes' gates are SLVT cells placed at their pins, which stand beside ``rst_n``
+on the west edge. The tower's gate stands at the tower pin on the north edge,
+and the wire from ``rst_n`` is buffered. In the RTL the lanes' push and the
+tower take are formed from the gated ready, so the engine takes the transfers
+seen at the port and no others.
 
 Tile ports
 ~~~~~~~~~~
@@ -805,16 +821,23 @@ Reset
 ``rst_n`` is synchronous and active low. It is sampled at the west edge and
 passed through ``iso_reset_pipe``, three registers deep, to the spine and the
 tiles. It also goes unregistered, buffered across the die inside its 400 ps
-budget, to the flops that drive ``cand0_ready``, ``cand1_ready``, ``tower_ready``,
-``res0_valid`` and ``res1_valid``. Each port therefore closes at the first edge
-that samples ``rst_n`` low, and stays closed until the last stage has been
+budget, to the ready flops of the lanes and the tower port and to the flops
+that drive ``res0_valid`` and ``res1_valid``, which all clear at the first edge
+that samples ``rst_n`` low. ``cand0_ready``, ``cand1_ready`` and
+``tower_ready`` are their ready flops ANDed with ``rst_n``, so these ports are
+closed in every cycle in which ``rst_n`` is low and no packet or beat
+transfers at an edge that samples it low. A result can still be taken at the
+first such edge. It has then reached the sorter and the engine forgets it, so
+nothing is lost. Every port stays closed until the last stage has been
 released. Control and valid flops have a synchronous reset. Tower, pipeline
 data and FIFO storage have none, since a clear valid bit makes their contents
 irrelevant.
 
 The minimum length follows from the distribution depth and what it must clear.
 
-- Edge 0 is the first edge that samples ``rst_n`` low, and closes the ports.
+- Edge 0 is the first edge that samples ``rst_n`` low. The lanes and the tower
+  port are closed in the cycle before it, and the ready and result valid flops
+  clear at it.
 - The third stage is low after edge 2, and the control and valid flops in the
   spine and the tiles clear at edge 3. One edge at the last stage empties the
   pipelines, queues and credit counts, so 4 edges suffice for the planned depth.

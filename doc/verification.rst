@@ -17,8 +17,8 @@ Checks in every run
 - Result outputs hold their data while valid and not ready, and no result appears without a candidate.
 - ``tower_ready`` is high in LOAD until the last beat and low in QUERY. The lanes are closed in LOAD
   and take at most one packet after their end-of-event packet.
-- No port transfers while ``rst_n`` is low, apart from the first edge, where the transfer is
-  discarded. ``scan_out`` stays 0.
+- No packet or beat transfers at an edge that samples ``rst_n`` low, and no result at any such edge
+  but the first. ``scan_out`` stays 0.
 - A candidate that meets no contention and no back-pressure leaves exactly 13 cycles after the later
   of its acceptance and the start of QUERY.
 - A watchdog ends a run that stops making progress.
@@ -57,6 +57,11 @@ Runs
        reset, and after resets in mid-QUERY that find written values in both sets, with threshold
        pairs at the reset values. In one of these lane 0 alone writes after the reset, where lane 1
        had written every register before it
+   * - ``test=reset_edge``
+     - resets of the engine alone that start while valid and ready are both high, in LOAD after 0
+       and 40 beats and in QUERY with a candidate on one lane and a configuration packet on the other.
+       No packet or beat may transfer at the first edge that samples ``rst_n`` low, and the packet or
+       beat offered then is the first taken after the reset
    * - ``test=contention``
      - pairs accepted in one cycle for every tile and its neighbours, streams that always conflict
        (one a cycle, alternating), and priority kept across events

@@ -52,6 +52,7 @@ module iso_lane_input
   logic load_config;
   logic decode_clock;
   logic config_clock;
+  logic ready_q;
 
   // SKID BUFFER
   assign push = cand_valid & cand_ready;
@@ -87,8 +88,10 @@ module iso_lane_input
   end
 
   // LANE READY
-  // The end-of-event packet closes the lane at the edge that decodes it. Because ready is registered,
-  // one more packet can still arrive in that cycle, and it waits in the buffer until the next QUERY.
+  // The end-of-event packet closes the lane at the edge that decodes it. Because the ready flop is set a
+  // cycle ahead, one more packet can still arrive in that cycle, and it waits in the buffer until the next
+  // QUERY. rst_n closes the port in the cycle in which it is low, so nothing transfers at an edge that
+  // samples it low.
   assign ended_next = query && (ended || (pop && head_kind == KIND_END));
 
   always_ff @(posedge clk_core) begin
@@ -101,11 +104,13 @@ module iso_lane_input
 
   always_ff @(posedge clk_core) begin
     if (!rst_n || !pipe_rst_n) begin
-      cand_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      cand_ready <= query && !ended_next && occupancy_next != 2'd2;
+      ready_q <= query && !ended_next && occupancy_next != 2'd2;
     end
   end
+
+  assign cand_ready = ready_q & rst_n;
 
   // PACKET FIELDS
   assign head = entry[read_index];

@@ -33,6 +33,7 @@ module iso_sequencer
   logic query_next;
   logic [2:0] drain;
   logic [4:0] copy_timer;
+  logic ready_q;
 
   // TOWER BEATS
   assign tower_take = tower_valid & tower_ready;
@@ -96,13 +97,16 @@ module iso_sequencer
   end
 
   // TOWER READY
+  // rst_n closes the port in the cycle in which it is low, so no beat transfers at an edge that samples it low.
   always_ff @(posedge clk_core) begin
     if (!rst_n || !pipe_rst_n) begin
-      tower_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      tower_ready <= !query_next;
+      ready_q <= !query_next;
     end
   end
+
+  assign tower_ready = ready_q & rst_n;
 
   // CONFIGURATION COPY
   always_ff @(posedge clk_core) begin

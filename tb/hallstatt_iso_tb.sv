@@ -934,8 +934,25 @@ module hallstatt_iso_tb;
   endfunction
 
   // RESET EDGES
+  function automatic string open_inputs();
+    string names;
+    names = "";
+    if (tower_ready !== 1'b0) begin
+      names = {names, " tower_ready"};
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      if (cand_ready[lane] !== 1'b0) begin
+        names = {names, $sformatf(" cand%0d_ready", lane)};
+      end
+    end
+    return names;
+  endfunction
+
   function automatic void check_reset_edge();
     if (previous_rst_n) begin
+      if (open_inputs() != "") begin
+        fail($sformatf("high at the first edge that samples rst_n low:%s", open_inputs()));
+      end
       reset_count++;
       reset_edges = 0;
       late_handshakes = 0;
@@ -1881,8 +1898,7 @@ module hallstatt_iso_tb;
         cycles(offset + 1);
       end
       reset_now(offset == 3 ? RESET_MINIMUM + 5 : RESET_MINIMUM, 1'b0);
-      expect_discards(0, offset == 0 ? 1 : 0, offset == LATENCY_PLANNED ? 1 : 0,
-                      $sformatf("candidate reset at offset %0d", offset));
+      expect_discards(0, 0, offset == LATENCY_PLANNED ? 1 : 0, $sformatf("candidate reset at offset %0d", offset));
       source.push_candidates(0, 2, PLACE_UNIFORM);
       source.push_candidates(1, 2, PLACE_UNIFORM);
       drain();
@@ -1896,9 +1912,8 @@ module hallstatt_iso_tb;
       while (!(phase == PHASE_LOAD && beats_taken == 40 + offset)) begin
         @(negedge clk_core);
       end
-      marker = tower_valid;
       reset_now(RESET_MINIMUM + offset, 1'b0);
-      expect_discards(marker, 0, -1, $sformatf("beat reset at step %0d", offset));
+      expect_discards(0, 0, -1, $sformatf("beat reset at step %0d", offset));
       tower_every = 1;
       source.random_traffic(1);
       drain();
@@ -1915,7 +1930,7 @@ module hallstatt_iso_tb;
       end
       cycles(offset);
       reset_now(RESET_MINIMUM, 1'b0);
-      expect_discards(offset < 2 ? 1 : 0, discarded_packets[0], -1, $sformatf("reset at step %0d around beat 95", offset));
+      expect_discards(0, 0, -1, $sformatf("reset at step %0d around beat 95", offset));
       drain();
       tower_fill_until = 0;
     end
@@ -1967,13 +1982,13 @@ module hallstatt_iso_tb;
     end
     reset_now(RESET_MINIMUM, 1'b0);
     cycles(20);
-    if (source_beat_at_map < 0 || (source_beat_at_map - source_base) % EVENT_BEATS != 41) begin
-      fail($sformatf("engine reset in LOAD after 40 beats: its map 0 starts at beat %0d of a source map, 41 expected",
+    if (source_beat_at_map < 0 || (source_beat_at_map - source_base) % EVENT_BEATS != 40) begin
+      fail($sformatf("engine reset in LOAD after 40 beats: its map 0 starts at beat %0d of a source map, 40 expected",
                      (source_beat_at_map - source_base) % EVENT_BEATS));
     end
     else begin
-      $display("engine reset in LOAD: each map now joins the last %0d beats of one source map and the first 41 of the next",
-               EVENT_BEATS - 41);
+      $display("engine reset in LOAD: each map now joins the last %0d beats of one source map and the first 40 of the next",
+               EVENT_BEATS - 40);
     end
     tower_fill_until = 1 << 30;
     drain();
@@ -2021,6 +2036,146 @@ module hallstatt_iso_tb;
       end
       drain();
     end
+  endtask
+
+  // RESET AT OPEN INPUT PORTS
+  task automatic expect_no_edge_transfer(string what);
+    string ports;
+    ports = "";
+    if (discarded_beats != 0) begin
+      ports = {ports, " tower"};
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      if (discarded_packets[lane] != 0) begin
+        ports = {ports, $sformatf(" cand%0d", lane)};
+      end
+    end
+    $display("%s: handshakes at the first reset edge: tower %0d, cand0 %0d, cand1 %0d",
+             what, discarded_beats, discarded_packets[0], discarded_packets[1]);
+    if (ports != "") begin
+      fail($sformatf("%s: transfer at the first edge that samples rst_n low on%s, none expected", what, ports));
+    end
+  endtask
+
+  // The engine alone is reset in a cycle in which tower_valid and tower_ready are both high.
+  task automatic tower_reset_edge(int beats);
+    int offered;
+    logic [BEAT_BITS-1:0] offered_beat;
+    int waited;
+    string what;
+    what = $sformatf("engine reset in LOAD after %0d beats", beats);
+    apply_reset(RESET_MINIMUM, 1'b1);
+    tower_fill_until = 1 << 30;
+    waited = 0;
+    while (!(phase != PHASE_QUERY && beats_taken == beats && tower_valid && tower_ready)) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("%s: tower_valid and tower_ready never high together", what));
+        return;
+      end
+    end
+
+    offered = source_beats;
+    offered_beat = tower_data;
+    reset_now(RESET_MINIMUM, 1'b0);
+    expect_no_edge_transfer(what);
+
+    // offered beat taken once
+    waited = 0;
+    while (beats_taken == 0 && waited < 40) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (beats_taken == 0) begin
+      fail($sformatf("%s: no beat taken after release", what));
+    end
+    else if (source_beat_at_map != offered || taken_beats[0] !== offered_beat) begin
+      fail($sformatf("%s: the first beat taken after release is source beat %0d, the beat offered at the reset edge was %0d",
+                     what, source_beat_at_map, offered));
+    end
+    tower_fill_until = 0;
+  endtask
+
+  // The engine alone is reset in QUERY while both lanes offer with ready high, one lane a candidate
+  // and the other a configuration packet whose rho the next event's results show.
+  task automatic lane_reset_edge(int config_lane, int rho);
+    logic [PACKET_BITS-1:0] offered [2];
+    bit taken [2];
+    int waited;
+    string what;
+    what = $sformatf("engine reset in QUERY, configuration packet on cand%0d", config_lane);
+    apply_reset(RESET_MINIMUM, 1'b1);
+    tower_fill_until = EVENT_BEATS;
+    wait_phase(PHASE_QUERY, 0);
+    waited = 0;
+    while (cand_ready !== 2'b11) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > 20) begin
+        fail($sformatf("%s: the lanes did not open", what));
+        return;
+      end
+    end
+
+    // offers in the cycle of the reset
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lane == config_lane) begin
+        source.push_packet(lane, source.config_word(2, rho));
+      end
+      else begin
+        source.push_candidates(lane, 1, PLACE_UNIFORM);
+      end
+    end
+    @(negedge clk_core);
+    if (cand_valid !== 2'b11 || cand_ready !== 2'b11) begin
+      fail($sformatf("%s: cand_valid %b cand_ready %b in the cycle of the reset, 11 and 11 wanted", what, cand_valid, cand_ready));
+    end
+    offered = cand_data;
+
+    // rest of events 0 and 1 after release
+    for (int e = 0; e < 2; e++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        source.push_candidates(lane, 6, PLACE_UNIFORM);
+        source.push_end(lane);
+      end
+    end
+    reset_now(RESET_MINIMUM, 1'b0);
+    expect_no_edge_transfer(what);
+
+    // offered packets taken first
+    tower_fill_until = 2 * EVENT_BEATS;
+    taken = '{1'b0, 1'b0};
+    waited = 0;
+    while (!(taken[0] && taken[1])) begin
+      @(negedge clk_core);
+      for (int lane = 0; lane < 2; lane++) begin
+        if (!taken[lane] && cand_valid[lane] && cand_ready[lane]) begin
+          taken[lane] = 1'b1;
+          if (cand_data[lane] !== offered[lane]) begin
+            fail($sformatf("%s: cand%0d took %012h first after release, the packet offered at the reset edge was %012h",
+                           what, lane, cand_data[lane], offered[lane]));
+          end
+        end
+      end
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("%s: the packets held through reset were not taken", what));
+        break;
+      end
+    end
+    drain();
+  endtask
+
+  task automatic run_reset_edge();
+    watchdog_edges = 6000;
+    verbose_resets = 1'b1;
+    set_sinks(100);
+    start_run();
+    tower_reset_edge(0);
+    tower_reset_edge(40);
+    lane_reset_edge(1, 40);
+    lane_reset_edge(0, 90);
   endtask
 
   // CONTENTION
@@ -2236,6 +2391,7 @@ module hallstatt_iso_tb;
       "config": run_config();
       "geometry": run_geometry();
       "reset": run_reset();
+      "reset_edge": run_reset_edge();
       "contention": run_contention();
       "cases": run_cases();
       default: fail($sformatf("unknown test %s", test_name));

@@ -27,7 +27,9 @@ SITE_WIDTH = 0.054
 # Ports are matched by the first group whose pattern fits, in this order along each edge
 # (west and east from north to south, north from west to east).
 EDGES = {
-    "west": ["cand0_*", "rst_n", "clk_core", "scan_en", "cand1_*", "scan_in*"],
+    # The lanes' readys stand beside rst_n, which closes them in the same cycle (port_close.tcl).
+    "west": ["cand0_data*", "cand0_valid", "cand0_ready", "rst_n", "cand1_ready", "clk_core", "scan_en", "cand1_*",
+             "scan_in*"],
     "north": ["tower_valid", "tower_ready", "tower_data*"],
     "east": ["res0_*", "res1_*", "scan_out*"],
 }

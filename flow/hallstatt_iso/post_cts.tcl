@@ -40,7 +40,12 @@ foreach port [$block getBTerms] {
     if {[$port getIoType] ne "INPUT" || [$net getSigType] eq "CLOCK"} {
         continue
     }
-    set loads [$net getITerms]
+    # rst_n reaches its port buffer through the port-closing gates' buffer (port_close.tcl).
+    set reset_buffer [$block findInst port_close_rst_buf]
+    if {$reset_buffer ne "NULL" && [[$reset_buffer findITerm A] getNet] eq $net} {
+        set net [[$reset_buffer findITerm Y] getNet]
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[string match port_close_* [[$iterm getInst] getName]] ? [continue] : $iterm}}]
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
         set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]

@@ -287,3 +287,5 @@ global_connect
 utl::info FLW 9204 [format "load buses: %d repeaters on %d nets, mean offset from the bus %.2f um" \
     $count $nets [expr {$count ? $displacement / double($count) / $dbu : 0}]]
 utl::info FLW 9205 "load nets driven from outside the north strip, left to repair: $outside"
+
+source [file join [file dirname [info script]] port_close.tcl]
