@@ -2,6 +2,8 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 
 NUM_CORES ?= 8
+# The top's detailed route is the longest step (over two hours on 8 threads), so it gets more.
+TOP_ROUTE_CORES ?= 14
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 
@@ -37,7 +39,7 @@ flow_files := $(wildcard $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts/*.* $(FLOW_H
 
 # Every variable given on the command line reaches each flow run through MAKEFLAGS. The project's own are
 # counted where they are read, the ECO settings at the top's route, and all others at synthesis.
-project_variables := TILE_WORK TOP_WORK TILE_RTL TOP_RTL TILE_ABSTRACT_STAGE TOP_TILE_VIEWS ADOPT_BUILD HANDOFF HANDOFF_REBUILD HANDOFF_RUN
+project_variables := TOP_ROUTE_CORES TILE_WORK TOP_WORK TILE_RTL TOP_RTL TILE_ABSTRACT_STAGE TOP_TILE_VIEWS ADOPT_BUILD HANDOFF HANDOFF_REBUILD HANDOFF_RUN
 command_variables := $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name)))
 flow_variables := $(sort NUM_CORES FLOW_HOME OPENROAD DONT_USE_CELLS SYNTH_DONT_USE_CELLS \
 	$(filter-out $(project_variables) ECO_%,$(command_variables)))

@@ -638,7 +638,7 @@ The path from ``rst_n`` to those three readys crosses the block in the same
 cycle. It keeps the budget of ``rst_n`` at its start and the ready's budget at
 its end, both as below, and the share left inside the block is derived in the
 Hallstatt-ISO interface notes, Timing at the ports. Each of the three ports
-has its own gate at its pin, and the top's timing views carry an arc from
+has its own NOR2 and buffer at its pin, and the top's timing views carry an arc from
 ``rst_n`` to each (see `Timing views`_).
 
 .. list-table::

@@ -575,16 +575,25 @@ and sign-off's clocks check keeps that offset small.
 
 The path from ``rst_n`` to ``cand*_ready`` and ``tower_ready`` goes through the
 block in one cycle, between two port budgets, so it has only the short share
-derived in the Hallstatt-ISO interface notes, Timing at the ports. Each of the
-three ports therefore gets its own gate after global placement
-(``flow/hallstatt_iso/port_close.tcl``). It is built from an inverter on the
-``rst_n`` port, a NOR2 with the ready flop's inverted output and a strong
-buffer onto the port, because a port may meet only buffers and inverters. The
-lanes' gates are SLVT cells placed at their pins, which stand beside ``rst_n``
-on the west edge. The tower's gate stands at the tower pin on the north edge,
-and the wire from ``rst_n`` is buffered. In the RTL the lanes' push and the
-tower take are formed from the gated ready, so the engine takes the transfers
-seen at the port and no others.
+derived in the Hallstatt-ISO interface notes, Timing at the ports. A buffer, an
+AND2 and a buffer take 62 ps of the lanes' 65 ps at SS even in SLVT and without
+wire, so the three gates are built again after global placement
+(``flow/hallstatt_iso/port_close.tcl``) from quicker SLVT parts, since a port
+may meet only buffers and inverters:
+
+- one inverter on the ``rst_n`` pin, shared by the three ports, and one small
+  buffer that feeds the rest of the ``rst_n`` fanout, so that the pin sees two
+  loads (each fF there costs the lanes about 3 ps);
+- for each port a NOR2 of the inverted ``rst_n`` and the ready flop's QN, and a
+  buffer onto the port;
+- the lanes' NOR2 and buffer at their pins beside ``rst_n``, and the tower's at
+  the tower pin, with the wire from the inverter buffered by repair.
+
+In the RTL the lanes' push and the tower take are formed from the gated ready,
+so the engine takes the transfers seen at the port and no others. The tower's
+tile and band valid bits sit in the spine beside the beat counters, and the
+gates that serve only them are placed with them, so the take crosses the die
+once.
 
 Tile ports
 ~~~~~~~~~~

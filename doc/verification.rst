@@ -68,7 +68,7 @@ Runs
    * - ``test=cases``
      - the model's 8 events from ``tests/cases/``
 
-All eight runs pass (about 0.8 s together in Verilator, 18 s to build), and also with seeds 2 to 11.
+All nine runs pass, and ``test=reset`` and ``test=reset_edge`` also with seeds 2 to 30.
 The workload prints ``latency_cycles`` 13, ``event_cycles`` 214 and ``clean_event_cycles`` 196, at 120
 beats an event.
 
@@ -79,7 +79,8 @@ Sign-off's coverage and mutants checks give the same figures at the top level in
 later run of ``signoff run signoff/hallstatt_iso.toml --only lock,design,bench,coverage,mutants -j 4``
 on commit ``e4c13ab``, and with release 1.2's reset values, on the copy that ``make eco-sources``
 patches with ``eco/reset_values.patch``, in ``signoff run signoff/hallstatt_iso_eco.toml --only
-lock,design,bench,coverage,mutants -j 3`` on commit ``bd5063c``:
+lock,design,bench,coverage,mutants -j 3`` on commit ``bd5063c``, and on the RTL of ``1d3fa41``, which
+carries those values and closes the input ports in reset (``--only design,bench,coverage,mutants -j 4``):
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +109,12 @@ lock,design,bench,coverage,mutants -j 3`` on commit ``bd5063c``:
      - 29 of 30
      - 19 of 20
      - 354 s
+   * - ``1d3fa41`` (ports closed by ``rst_n``, reset values in the RTL), 4 threads
+     - 396 of 396
+     - 118 of 118
+     - 29 of 30
+     - 19 of 20
+     - 342 s
 
 In the second run the five checks took 380 s (bench 45 s, coverage 47 s). A further run of the same
 command on commit ``15591e6`` at 2 threads gave the same figures again (396 of 396 lines, 118 of 118

@@ -30,7 +30,7 @@ TOP_SOURCES_STAMP := $(call stamp,$(TOP_STAMPS)/sources,$(TOP_CONFIG),, \
 TOP_PLACE_STAMP := $(call stamp,$(TOP_STAMPS)/3_place,$(TOP_CONFIG),place,$(TOP_FLOORPLAN_STAMP))
 TOP_CTS_STAMP := $(call stamp,$(TOP_STAMPS)/4_cts,$(TOP_CONFIG),cts,$(TOP_PLACE_STAMP))
 TOP_ROUTE_STAMP := $(call stamp,$(TOP_STAMPS)/5_route,$(TOP_CONFIG),route,$(TOP_CTS_STAMP), \
-	$(filter ECO_%,$(.VARIABLES)))
+	TOP_ROUTE_CORES $(filter ECO_%,$(.VARIABLES)))
 TOP_FINAL_STAMP := $(call stamp,$(TOP_STAMPS)/6_final,$(TOP_CONFIG),final,$(TOP_ROUTE_STAMP) $(TILE_FINAL_STAMP))
 TOP_IMAGE_STAMP := $(call stamp,$(TOP_STAMPS)/place_image,$(TOP_CONFIG),, \
 	$(TOP_PLACE_STAMP) flow/hallstatt_iso/save_image.tcl)
@@ -80,7 +80,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_CTS_STAMP) | $(TOP_RESULTS)/3_place.odb
 
 # ROUTING
 $(TOP_RESULTS)/5_route.odb: $(TOP_ROUTE_STAMP) | $(TOP_RESULTS)/4_cts.odb
-	$(top_flow) do-route
+	$(top_flow) NUM_CORES=$(TOP_ROUTE_CORES) do-route
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_FINAL_STAMP) | $(TOP_RESULTS)/5_route.odb $(TILE_RESULTS)/6_final.gds
 	$(top_flow) do-finish

@@ -2,12 +2,12 @@
 # cand0_ready, cand1_ready and tower_ready are each the port's ready flop AND rst_n, so that a port is closed
 # in the cycle in which rst_n is low (interface notes, Reset). Between the port budgets the path from rst_n
 # to a lane's ready has 892 - 400 - 400 - 27 = 65 ps at SS, and a buffer, an AND and a buffer take 62 ps
-# there even in SLVT and without wire. Each port therefore gets its own gate, built after global placement
-# from quicker parts: an inverter on the rst_n port, a NOR with the ready flop's QN and a strong buffer onto
-# the port (a port may meet only buffers and inverters). The lanes' gates sit at their pins beside rst_n on
-# the west edge, with the inverter and buffer dont_touch. tower_ready has 150 ps and the die's height of
-# wire: its inverter sits at rst_n, the NOR and buffer at the tower pin, and repair buffers the wire between.
-# The synthesised gate stays where the logic inside still reads it (the lanes' push, the tower take).
+# there even in SLVT and without wire. The gates are therefore built again after global placement from
+# quicker parts: one inverter on the rst_n port for both lanes, and for each port a NOR with the ready flop's
+# QN and a buffer onto the port (a port may meet only buffers and inverters). The lanes' gates sit at their
+# pins beside rst_n, with the inverter and buffers dont_touch. tower_ready has 150 ps and the die's height
+# of wire: its branch leaves the lanes' inverter, and repair buffers it up to the NOR at the tower pin. The
+# synthesised gate stays where the logic inside still reads it (the lanes' push, the tower take).
 
 proc port_close_driver {net} {
     foreach iterm [$net getITerms] {
@@ -101,9 +101,46 @@ proc port_close_driver_of {inst} {
     return NULL
 }
 
-# The cells that read a net, directly or through buffers, by name.
+# A moved gate reads each input from the root of its buffer chain, since global placement laid the chain for
+# the old place. Buffers left without loads are removed, and repair buffers the nets again.
+proc port_close_rejoin {inst served} {
+    set removed 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set driver [port_close_driver $net]
+        set chain {}
+        while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+                && ![dict exists $served [[$driver getInst] getName]] && [llength [$net getBTerms]] == 0} {
+            lappend chain [$driver getInst]
+            set net [[[$driver getInst] findITerm A] getNet]
+            set driver [port_close_driver $net]
+        }
+        if {![llength $chain] || [llength [$net getBTerms]]} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $net
+        incr removed [port_close_prune [lindex $chain 0]]
+    }
+    return $removed
+}
+
+# The cells that read a net directly or through buffers, as a list of names and cells.
 proc port_close_readers {net} {
     set readers {}
+    foreach iterm [port_close_loads $net buffers] {
+        dict set readers [[$iterm getInst] getName] [$iterm getInst]
+    }
+    return $readers
+}
+
+# The input pins that a net reaches directly or through buffers; the buffers go to the named list.
+proc port_close_loads {net list} {
+    upvar $list buffers
+    set loads {}
     set queue [list $net]
     while {[llength $queue]} {
         set queue [lassign $queue net]
@@ -113,13 +150,30 @@ proc port_close_readers {net} {
             }
             set inst [$iterm getInst]
             if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
                 lappend queue [[port_close_driver_of $inst] getNet]
             } else {
-                dict set readers [$inst getName] $inst
+                lappend loads $iterm
             }
         }
     }
-    return $readers
+    return $loads
+}
+
+# Whether a net is driven from a cell through buffers only.
+proc port_close_behind {net source} {
+    set driver [port_close_driver $net]
+    while {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {[$inst getName] eq [$source getName]} {
+            return 1
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set driver [port_close_driver [[$inst findITerm A] getNet]]
+    }
+    return 0
 }
 
 # Places a cell at x, y (um) in the nearest row, left to the legaliser.
@@ -163,8 +217,9 @@ proc port_close_gates {} {
     set rst_net [$rst getNet]
     lassign [port_close_pin $rst] rst_x rst_y
     set masters {}
-    foreach {kind name} {inverter INVx2_ASAP7_75t_SL nor NOR2x2_ASAP7_75t_SL buffer BUFx12f_ASAP7_75t_SL
-            reset_buffer BUFx2_ASAP7_75t_SL} {
+    foreach {kind name} {feed BUFx4_ASAP7_75t_SL take_feed BUFx4_ASAP7_75t_SL nor NOR2x2_ASAP7_75t_SL buffer BUFx12f_ASAP7_75t_SL
+            reset_buffer BUFx2_ASAP7_75t_SL lane_inverter INVx3_ASAP7_75t_SL lane_nor NOR2x1_ASAP7_75t_SL
+            lane_buffer BUFx6f_ASAP7_75t_SL} {
         set master [$db findMaster $name]
         if {$master eq "NULL"} {
             utl::error FLW 9221 "no cell $name"
@@ -174,7 +229,7 @@ proc port_close_gates {} {
 
     # RST_N PORT
     # The port net holds the lanes' inverter and one small buffer, because each fF on it costs about 3 ps on
-    # the lanes' path. The port's own buffer and the tower's inverter hang behind that buffer.
+    # the lanes' path. The port's own buffer hangs behind that buffer.
     set port_buffers [lmap iterm [$rst_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
     if {[llength $port_buffers] != 1 || ![string match BUF* [[[lindex $port_buffers 0] getMaster] getName]]} {
         utl::error FLW 9221 "rst_n meets [llength $port_buffers] cells, not its one port buffer"
@@ -187,28 +242,137 @@ proc port_close_gates {} {
     [$reset_buffer findITerm A] connect $rst_net
     [$reset_buffer findITerm Y] connect $reset_net
     port_close_place $reset_buffer [expr {$rst_x + 1.0}] [expr {$rst_y + 0.27}]
-    set lanes_inverter [odb::dbInst_create $block [dict get $masters inverter] port_close_lanes_inv]
+    set lanes_inverter [odb::dbInst_create $block [dict get $masters lane_inverter] port_close_lanes_inv]
     set lanes_reset_low [odb::dbNet_create $block port_close_lanes_rst_b]
     [$lanes_inverter findITerm A] connect $rst_net
     [$lanes_inverter findITerm Y] connect $lanes_reset_low
     port_close_place $lanes_inverter [expr {$rst_x + 0.8}] $rst_y
     set fixed [list $rst_net $reset_buffer $reset_net $lanes_inverter $lanes_reset_low]
 
-    # TOWER TAKE
-    # Synthesis merges the tower take (tower_valid AND the ready flop AND rst_n) into one gate, which global
-    # placement pulls to rst_n in the spine, so the beats' path runs down the die and back up to the strip.
-    # The gates that read both tower_valid and rst_n move to the tower pin.
-    set valid_net [[$block findBTerm tower_valid] getNet]
-    set readers [port_close_readers $valid_net]
-    set valid_pin [port_close_pin [$block findBTerm tower_valid]]
-    set moved 0
-    dict for {name inst} [port_close_readers [[$port_buffer findITerm Y] getNet]] {
-        if {[dict exists $readers $name]} {
-            port_close_place $inst [expr {[lindex $valid_pin 0] + 1.5}] [expr {[lindex $valid_pin 1] - 1.5}]
-            incr moved
+    # TOWER VALID BITS
+    # The tile and band valid bits of the tower input stay in the spine beside the beat counters, but global
+    # placement leaves part of their next-state logic in the north strip, so the take runs down the die, up
+    # and down again. The gates that serve only these bits join them.
+    set valid_bits [lmap inst [$block getInsts] {expr {[string match {u_tower_input.strip_*_valid*} [$inst getName]]
+        && [[$inst getMaster] isSequential] ? $inst : [continue]}}]
+    set served {}
+    foreach inst $valid_bits {
+        dict set served [$inst getName] 1
+    }
+    set joined {}
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach inst [concat $valid_bits $joined] {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] ne "D"
+                        && [[$inst getMaster] isSequential]} {
+                    continue
+                }
+                set driver [port_close_driver [$iterm getNet]]
+                if {$driver eq "NULL" || [dict exists $served [[$driver getInst] getName]]} {
+                    continue
+                }
+                set source [$driver getInst]
+                if {[[$source getMaster] isSequential] || [llength [[$iterm getNet] getBTerms]]} {
+                    continue
+                }
+                set only 1
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal] && ![dict exists $served [[$load getInst] getName]]} {
+                        set only 0
+                    }
+                }
+                if {$only} {
+                    dict set served [$source getName] 1
+                    lappend joined $source
+                    set grown 1
+                }
+            }
         }
     }
-    utl::info FLW 9224 "gates of tower_valid and rst_n moved to the tower pin: $moved"
+    set moved 0
+    set pruned 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $valid_bits {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    if {[llength $valid_bits]} {
+        set centre_x [expr {$sum_x / [llength $valid_bits] / $dbu}]
+        set centre_y [expr {$sum_y / [llength $valid_bits] / $dbu}]
+        foreach inst $joined {
+            lassign [$inst getLocation] x y
+            if {abs($y / double($dbu) - $centre_y) > 20.0} {
+                port_close_place $inst $centre_x $centre_y
+                incr moved
+                incr pruned [port_close_rejoin $inst $served]
+            }
+        }
+    }
+    utl::info FLW 9224 "tower valid bits: [llength $valid_bits], gates serving only them [llength $joined], moved to them\
+        $moved, placement buffers left without loads $pruned"
+
+    # TOWER TAKE
+    # Synthesis merges the tower take (tower_valid, the ready flop and rst_n) into one gate, which global
+    # placement puts in the spine, where the valid bits and beat counters read it. The strip's data registers
+    # in the north read it too, so their enable crossed the die twice. A copy of the gate in the strip serves
+    # the loads in the north, which leave the placement buffers of the original.
+    set valid_readers [port_close_readers [[$block findBTerm tower_valid] getNet]]
+    set reset_readers [port_close_readers [[$port_buffer findITerm Y] getNet]]
+    lassign [port_close_pin [$block findBTerm tower_valid]] valid_x valid_y
+    set copies 0
+    set north 0
+    foreach {name take} $valid_readers {
+        if {![dict exists $reset_readers $name]} {
+            continue
+        }
+        # The copy takes rst_n from a feed of its own at the pin, not from the end of the reset tree.
+        set copy [odb::dbInst_create $block [$take getMaster] port_close_take_${copies}]
+        set copy_net [odb::dbNet_create $block port_close_take_${copies}]
+        set feed [odb::dbInst_create $block [dict get $masters take_feed] port_close_take_${copies}_feed]
+        set feed_net [odb::dbNet_create $block port_close_take_${copies}_rst_n]
+        [$feed findITerm A] connect $reset_net
+        [$feed findITerm Y] connect $feed_net
+        port_close_place $feed [expr {$rst_x + 2.2}] [expr {$rst_y + 0.27}]
+        foreach iterm [$take getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set pin [$copy findITerm [[$iterm getMTerm] getName]]
+                if {[port_close_behind [$iterm getNet] $port_buffer]} {
+                    $pin connect $feed_net
+                } else {
+                    $pin connect [$iterm getNet]
+                }
+            }
+        }
+        [port_close_driver_of $copy] connect $copy_net
+        set buffers {}
+        set sum_x 0.0
+        set dbu [$block getDbUnitsPerMicron]
+        foreach load [port_close_loads [[port_close_driver_of $take] getNet] buffers] {
+            lassign [[$load getInst] getLocation] x y
+            if {$y / double($dbu) > $valid_y - 40.0} {
+                $load disconnect
+                $load connect $copy_net
+                set sum_x [expr {$sum_x + $x / double($dbu)}]
+                incr north
+            }
+        }
+        # The strip's loads span its width, so the copy stands at their middle.
+        port_close_place $copy [expr {$north ? $sum_x / $north : $valid_x}] [expr {$valid_y - 1.5}]
+        # A buffer may already have gone with one further down its chain, so each is found by name.
+        foreach name [lreverse [lmap buffer $buffers {$buffer getName}]] {
+            set buffer [$block findInst $name]
+            if {$buffer ne "NULL"} {
+                port_close_prune $buffer
+            }
+        }
+        incr copies
+    }
+    utl::info FLW 9225 "tower take gates copied into the strip: $copies, with $north loads in the north"
 
     set pruned 0
     foreach port {cand0_ready cand1_ready tower_ready} {
@@ -233,8 +397,9 @@ proc port_close_gates {} {
         }
 
         set name "port_close_$port"
-        set nor [odb::dbInst_create $block [dict get $masters nor] ${name}_nor]
-        set buffer [odb::dbInst_create $block [dict get $masters buffer] ${name}_buf]
+        set kind [expr {$port eq "tower_ready" ? "" : "lane_"}]
+        set nor [odb::dbInst_create $block [dict get $masters ${kind}nor] ${name}_nor]
+        set buffer [odb::dbInst_create $block [dict get $masters ${kind}buffer] ${name}_buf]
         set ready [odb::dbNet_create $block ${name}_ready]
         [$nor findITerm B] connect [$qn getNet]
         [$nor findITerm Y] connect $ready
@@ -247,12 +412,21 @@ proc port_close_gates {} {
         # Repair may buffer the wires into a NOR, which therefore stays free, and so does the tower's gate.
         lassign [port_close_pin $bterm] x y
         if {$port eq "tower_ready"} {
-            set inverter [odb::dbInst_create $block [dict get $masters inverter] ${name}_inv]
+            # The tower's branch of rst_n low starts at the lanes' inverter, one stage from the pin.
+            # A small dont_touch buffer keeps the lanes' inverter lightly loaded, and the free one after it
+            # drives the wire north.
+            set feed [odb::dbInst_create $block [dict get $masters reset_buffer] ${name}_feed]
+            set near [odb::dbNet_create $block ${name}_rst_b_near]
+            set drive [odb::dbInst_create $block [dict get $masters feed] ${name}_drive]
             set reset_low [odb::dbNet_create $block ${name}_rst_b]
-            [$inverter findITerm A] connect $reset_net
-            [$inverter findITerm Y] connect $reset_low
+            [$feed findITerm A] connect $lanes_reset_low
+            [$feed findITerm Y] connect $near
+            [$drive findITerm A] connect $near
+            [$drive findITerm Y] connect $reset_low
             [$nor findITerm A] connect $reset_low
-            port_close_place $inverter [expr {$rst_x + 1.6}] [expr {$rst_y + 0.27}]
+            port_close_place $feed [expr {$rst_x + 1.6}] [expr {$rst_y + 0.27}]
+            port_close_place $drive [expr {$rst_x + 2.2}] [expr {$rst_y + 0.54}]
+            lappend fixed $feed $near
             port_close_place $nor $x [expr {$y - 1.0}]
             port_close_place $buffer [expr {$x + 0.6}] [expr {$y - 1.0}]
         } else {
@@ -262,7 +436,7 @@ proc port_close_gates {} {
             lappend fixed $buffer $ready $port_net
         }
         utl::info FLW 9222 [format "%s: %s AND rst_n, from %s at (%.1f, %.1f) um" $port [$flop getName] \
-            [[dict get $masters nor] getName] $x $y]
+            [[$nor getMaster] getName] $x $y]
     }
 
     # Supplies are connected first, because global_connect skips dont_touch cells.

@@ -155,8 +155,17 @@ foreach net [$block getNets] {
 }
 foreach group $slow_gates {
     lassign $group net module x y pins
+    # A gate that an earlier group of its block took over is left out.
+    set pins [lmap pin $pins {expr {[get_full_name [get_nets -of_objects $pin]] eq $net ? $pin : [continue]}}]
+    if {![llength $pins]} {
+        continue
+    }
+    set name $module
+    if {[$block findInst ${name}_gate_buffer] ne "NULL"} {
+        set name ${module}_[incr ::gate_buffer_repeats]
+    }
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets $net] -load_pins $pins -location [list $x $y] \
-        -buffer_name ${module}_gate_buffer -net_name ${module}_gate_clock
+        -buffer_name ${name}_gate_buffer -net_name ${name}_gate_clock
     set gate_clock [$block findNet [get_full_name [get_nets -of_objects [lindex $pins 0]]]]
     foreach gate [$block getInsts] {
         set clock_pin [$gate findITerm CLK]
