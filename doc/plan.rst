@@ -590,10 +590,13 @@ may meet only buffers and inverters:
   the tower pin, with the wire from the inverter buffered by repair.
 
 In the RTL the lanes' push and the tower take are formed from the gated ready,
-so the engine takes the transfers seen at the port and no others. The tower's
-tile and band valid bits sit in the spine beside the beat counters, and the
-gates that serve only them are placed with them, so the take crosses the die
-once.
+so the engine takes the transfers seen at the port and no others. The strip's
+data registers load on the take without ``rst_n`` (``tower_load``), because
+``rst_n`` could not reach their enables across the die within its budget. They
+have no valid bit of their own, and a word loaded at an edge that samples
+``rst_n`` low is never taken by a tile. The tower's tile and band valid bits sit
+in the spine beside the beat counters, and the gates that serve only them are
+placed with them, so the take crosses the die once.
 
 Tile ports
 ~~~~~~~~~~

@@ -39,6 +39,7 @@ module hallstatt_iso
   logic query;
   logic [1:0] lane_ended;
   logic tower_take;
+  logic tower_load;
   logic [1:0] beat_band;
   logic [1:0] beat_block;
   logic [3:0] beat_column;
@@ -103,6 +104,7 @@ module hallstatt_iso
     .tower_valid(tower_valid),
     .tower_ready(tower_ready),
     .tower_take(tower_take),
+    .tower_load(tower_load),
     .beat_band(beat_band),
     .beat_block(beat_block),
     .beat_column(beat_column),
@@ -119,6 +121,7 @@ module hallstatt_iso
     .scan_en(scan_en),
     .tower_data(tower_data),
     .tower_take(tower_take),
+    .tower_load(tower_load),
     .beat_band(beat_band),
     .beat_block(beat_block),
     .beat_column(beat_column),

@@ -10,6 +10,7 @@ module iso_sequencer
   input  logic tower_valid,
   output logic tower_ready,
   output logic tower_take,
+  output logic tower_load,
   output logic [1:0] beat_band,
   output logic [1:0] beat_block,
   output logic [3:0] beat_column,
@@ -37,6 +38,7 @@ module iso_sequencer
 
   // TOWER BEATS
   assign tower_take = tower_valid & tower_ready;
+  assign tower_load = tower_valid & ready_q;
 
   assign beat_last = beat_band == 2'(TILE_ROWS - 1) && beat_block == 2'(TILE_COLS - 1) && beat_column == 4'(TILE_PHI - 1);
 

@@ -9,6 +9,7 @@ module iso_tower_input
   // NORTH PORT
   input  logic [BEAT_BITS-1:0] tower_data,
   input  logic tower_take,
+  input  logic tower_load,  // tower_take without rst_n, for the data registers
   input  logic [1:0] beat_band,
   input  logic [1:0] beat_block,
   input  logic [3:0] beat_column,
@@ -42,8 +43,10 @@ module iso_tower_input
 
   // The strip register loads through a flop enable on the free clock. A clock gate here would take
   // its enable from tower_valid and be clocked ahead of the registers, which the port budget can't carry.
+  // Its enable leaves out rst_n, which would have to cross the die to the strip within the port budget. A
+  // word loaded at an edge that samples rst_n low has no valid bit, so no tile takes it.
   always_ff @(posedge clk_core) begin
-    if (tower_take) begin
+    if (tower_load) begin
       strip_column <= beat_column;
       strip_data <= tower_data;
     end

@@ -128,54 +128,6 @@ proc port_close_rejoin {inst served} {
     return $removed
 }
 
-# The cells that read a net directly or through buffers, as a list of names and cells.
-proc port_close_readers {net} {
-    set readers {}
-    foreach iterm [port_close_loads $net buffers] {
-        dict set readers [[$iterm getInst] getName] [$iterm getInst]
-    }
-    return $readers
-}
-
-# The input pins that a net reaches directly or through buffers; the buffers go to the named list.
-proc port_close_loads {net list} {
-    upvar $list buffers
-    set loads {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
-                lappend buffers $inst
-                lappend queue [[port_close_driver_of $inst] getNet]
-            } else {
-                lappend loads $iterm
-            }
-        }
-    }
-    return $loads
-}
-
-# Whether a net is driven from a cell through buffers only.
-proc port_close_behind {net source} {
-    set driver [port_close_driver $net]
-    while {$driver ne "NULL"} {
-        set inst [$driver getInst]
-        if {[$inst getName] eq [$source getName]} {
-            return 1
-        }
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            return 0
-        }
-        set driver [port_close_driver [[$inst findITerm A] getNet]]
-    }
-    return 0
-}
-
 # Places a cell at x, y (um) in the nearest row, left to the legaliser.
 proc port_close_place {inst x y} {
     set block [ord::get_db_block]
@@ -217,7 +169,7 @@ proc port_close_gates {} {
     set rst_net [$rst getNet]
     lassign [port_close_pin $rst] rst_x rst_y
     set masters {}
-    foreach {kind name} {feed BUFx4_ASAP7_75t_SL take_feed BUFx4_ASAP7_75t_SL nor NOR2x2_ASAP7_75t_SL buffer BUFx12f_ASAP7_75t_SL
+    foreach {kind name} {feed BUFx4_ASAP7_75t_SL nor NOR2x2_ASAP7_75t_SL buffer BUFx12f_ASAP7_75t_SL
             reset_buffer BUFx2_ASAP7_75t_SL lane_inverter INVx3_ASAP7_75t_SL lane_nor NOR2x1_ASAP7_75t_SL
             lane_buffer BUFx6f_ASAP7_75t_SL} {
         set master [$db findMaster $name]
@@ -315,64 +267,6 @@ proc port_close_gates {} {
     }
     utl::info FLW 9224 "tower valid bits: [llength $valid_bits], gates serving only them [llength $joined], moved to them\
         $moved, placement buffers left without loads $pruned"
-
-    # TOWER TAKE
-    # Synthesis merges the tower take (tower_valid, the ready flop and rst_n) into one gate, which global
-    # placement puts in the spine, where the valid bits and beat counters read it. The strip's data registers
-    # in the north read it too, so their enable crossed the die twice. A copy of the gate in the strip serves
-    # the loads in the north, which leave the placement buffers of the original.
-    set valid_readers [port_close_readers [[$block findBTerm tower_valid] getNet]]
-    set reset_readers [port_close_readers [[$port_buffer findITerm Y] getNet]]
-    lassign [port_close_pin [$block findBTerm tower_valid]] valid_x valid_y
-    set copies 0
-    set north 0
-    foreach {name take} $valid_readers {
-        if {![dict exists $reset_readers $name]} {
-            continue
-        }
-        # The copy takes rst_n from a feed of its own at the pin, not from the end of the reset tree.
-        set copy [odb::dbInst_create $block [$take getMaster] port_close_take_${copies}]
-        set copy_net [odb::dbNet_create $block port_close_take_${copies}]
-        set feed [odb::dbInst_create $block [dict get $masters take_feed] port_close_take_${copies}_feed]
-        set feed_net [odb::dbNet_create $block port_close_take_${copies}_rst_n]
-        [$feed findITerm A] connect $reset_net
-        [$feed findITerm Y] connect $feed_net
-        port_close_place $feed [expr {$rst_x + 2.2}] [expr {$rst_y + 0.27}]
-        foreach iterm [$take getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                set pin [$copy findITerm [[$iterm getMTerm] getName]]
-                if {[port_close_behind [$iterm getNet] $port_buffer]} {
-                    $pin connect $feed_net
-                } else {
-                    $pin connect [$iterm getNet]
-                }
-            }
-        }
-        [port_close_driver_of $copy] connect $copy_net
-        set buffers {}
-        set sum_x 0.0
-        set dbu [$block getDbUnitsPerMicron]
-        foreach load [port_close_loads [[port_close_driver_of $take] getNet] buffers] {
-            lassign [[$load getInst] getLocation] x y
-            if {$y / double($dbu) > $valid_y - 40.0} {
-                $load disconnect
-                $load connect $copy_net
-                set sum_x [expr {$sum_x + $x / double($dbu)}]
-                incr north
-            }
-        }
-        # The strip's loads span its width, so the copy stands at their middle.
-        port_close_place $copy [expr {$north ? $sum_x / $north : $valid_x}] [expr {$valid_y - 1.5}]
-        # A buffer may already have gone with one further down its chain, so each is found by name.
-        foreach name [lreverse [lmap buffer $buffers {$buffer getName}]] {
-            set buffer [$block findInst $name]
-            if {$buffer ne "NULL"} {
-                port_close_prune $buffer
-            }
-        }
-        incr copies
-    }
-    utl::info FLW 9225 "tower take gates copied into the strip: $copies, with $north loads in the north"
 
     set pruned 0
     foreach port {cand0_ready cand1_ready tower_ready} {
