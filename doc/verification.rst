@@ -80,7 +80,8 @@ later run of ``signoff run signoff/hallstatt_iso.toml --only lock,design,bench,c
 on commit ``e4c13ab``, and with release 1.2's reset values, on the copy that ``make eco-sources``
 patches with ``eco/reset_values.patch``, in ``signoff run signoff/hallstatt_iso_eco.toml --only
 lock,design,bench,coverage,mutants -j 3`` on commit ``bd5063c``, and on the RTL of ``1d3fa41``, which
-carries those values and closes the input ports in reset (``--only design,bench,coverage,mutants -j 4``):
+carries those values and closes the input ports in reset, and of ``7033f2c`` (``--only
+design,bench,coverage,mutants -j 4`` and ``--only lock,design,bench,coverage,mutants -j 4``):
 
 .. list-table::
    :header-rows: 1
@@ -115,11 +116,20 @@ carries those values and closes the input ports in reset (``--only design,bench,
      - 29 of 30
      - 19 of 20
      - 342 s
+   * - ``7033f2c`` (the strip's data registers load without ``rst_n``), 4 threads
+     - 396 of 396
+     - 118 of 118
+     - 30 of 30
+     - 19 of 20
+     - 376 s
 
 In the second run the five checks took 380 s (bench 45 s, coverage 47 s). A further run of the same
 command on commit ``15591e6`` at 2 threads gave the same figures again (396 of 396 lines, 118 of 118
 branches, 29 of 30 and 19 of 20 mutants, 649 s for the mutants check). The same two mutants survive in
-every run, the change's included, and sign-off's own equivalence attempt decided neither of them:
+every run up to ``1d3fa41``, the change's included, and sign-off's own equivalence attempt decided neither
+of them. On ``7033f2c``, whose added signal moves the draw, mutant 10 is another site (``strip_column[3]``
+stuck at 0 in the strip register's load), which sign-off proves equivalent, and mutant 97 (the same
+``copy_timer[1]`` stuck at 0 as 96 before it) survives alone:
 
 .. list-table::
    :header-rows: 1

@@ -547,3 +547,52 @@ the figure was not taken at that stage.
      - die 81,519
      - spares left 206 and 42 ties at the top
      - ``28_release_1_2_metal_eco.rst``
+   * - 45
+     - tile, ``make handoff-tile-database NUM_CORES=8`` from a clean build on ``e137f0c`` (22 min)
+     - final, views; every placed cell and every GDS layer equal to release 1.2's base tile
+       (``base/manifest.json``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4,815 (die)
+     - 44,142 placed
+     - ``29_reset_port_close.rst``
+   * - 46
+     - top, six trials of ``port_close.tcl`` on ``1d3fa41``, each from global placement to the tree
+       stage, 8 threads
+     - tree stage; the tower take crossing the die (synthesised -86.4 ps, moved or copied -40.2 to
+       -295.5 ps)
+     - -40.2 to -295.5 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``29_reset_port_close.rst``
+   * - 47
+     - top, ``make handoff-top-database NUM_CORES=8`` on ``7033f2c`` from synthesis, route stage on 14
+       threads
+     - detailed route, not ended at the time of this record
+     - -26.8 ps at global route (``tower_ready``; ``cand0_ready`` -3.0, ``cand1_ready`` -0.2)
+     - -30.0 ps
+     - met at the 18 ps margin
+     - 0
+     - -
+     - die 81,519
+     - -
+     - ``29_reset_port_close.rst``
+   * - 48
+     - top, trial on ``7033f2c`` with NOR2x2 in the lanes and the tower's gate at ``rst_n``, 2 threads,
+       not kept
+     - global route
+     - -40.3 ps (``tower_ready``; lanes -6.5 and -7.1)
+     - -53.9 ps
+     - met at the margin
+     - 0
+     - -
+     - die 81,519
+     - -
+     - ``29_reset_port_close.rst``

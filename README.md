@@ -19,7 +19,8 @@ and on the spine. Picture from `flow/hallstatt_iso/save_image.tcl`, as `make top
 
 Figures are from run 39, the `make signoff` of commit `940c056` that is release 1.1
 (runs/24_release_1_1_signoff.rst), unless the row names another run. The tile's sign-off figures are
-those of release 1.0 (run 27), item for item.
+those of release 1.0 (run 27), item for item. No layout of the RTL at this commit is signed off yet
+(Status), so the table is release 1.1's.
 
 | target | limit | tile | top | from |
 |---|---|---|---|---|
@@ -53,67 +54,72 @@ those of release 1.0 (run 27), item for item.
 
 ## Status
 
-Release 1.1 is signed off at both levels: **SIGNOFF PASS** for `iso_tile` and `hallstatt_iso` in the
-`make signoff` of `940c056` (run 39), and again with `signoff run --release`. Both views compare with
-flat timing within the 1.0 ps tolerance at every pin and port, corner and mode. It is the release that
-the chip team holds until release 1.2 is released.
+The RTL at this commit differs from release 1.1's in two ways:
 
-Release 1.2 is in progress (below). Its base is closed: **SIGNOFF PASS** for `iso_tile` and
-`hallstatt_iso` (run 42, runs/27_release_1_2_base_closed.rst), with its manifest in `base/manifest.json`.
-Base revision: `bcdfd61`, whose flow builds the base as `64f49b3` does. Release 1.2's base replaces
-release 1.1's masks: its placement and every layer up to M1 differ from release 1.1's, and release 1.2
-is that base with its first metal-only change. The change is made (run 43) but misses the M1 freeze
-(below), and no `make signoff` of release 1.2 has run.
+- `cand0`, `cand1` and `tower` are closed in the cycle in which `rst_n` is low: each ready is its flop
+  AND `rst_n`, and the lanes' push and the tower take use the gated ready. Release 1.1 lets a packet,
+  configuration write, end-of-event packet or beat transfer at the first edge that samples `rst_n` low
+  and then drops it, against the requirement that no port accepts a transfer while the logic behind it
+  is in reset.
+- The configuration registers reset to the planned physics setting (`inner_r2` 1, `outer_r2` 10, `rho`
+  6, `alpha` 26; release 1.1: 1, 9, 0, 32), the change that release 1.2 was to make in metal.
+
+Its function passes `make test` from a clean clone (bench 9 of 9 runs with `test=reset_edge`, coverage
+100% of lines and branches, mutants 30 of 30 and 19 of 20, the survivor proved harmless). Its layout
+is **not signed off**. Run 47 (runs/29_reset_port_close.rst) builds the top of this RTL from synthesis
+on the rebuilt tile (run 45, equal to release 1.2's base tile in `base/manifest.json`). After the global
+route's repair it met setup everywhere but at the three new port paths (`tower_ready` -26.8 ps,
+`cand0_ready` -3.0 ps, `cand1_ready` -0.2 ps at SS) and met hold at the flow's margin. Its detailed
+route had not ended when this commit was made, and no sign-off of it has run.
+
+Release 1.1 (`940c056`, run 39) is the last release signed off at both levels, and it has the reset
+defect above. The targets table is release 1.1's.
 
 Open points:
 
-- The metal-only change moves M1 by 42 slivers of 18 by 11 nm (0.0083 um2 in all): the V1 vias of the
-  nets it routes again end beyond cell pins at other places than the base's vias. `scripts/m1_mask.py`,
-  which compares the merged M1 of the changed GDS with the base's, fails on it. Sign-off's `[frozen]`
-  item `layer/M1` fails as well; it counts every V1 via as an M1 change, so no change from V1 upwards
-  can pass it, and it stands in `signoff/pending` as a `tool:` row with the M1 comparison in its place
-  (runs/28_release_1_2_metal_eco.rst).
-- No `make signoff` of release 1.2 from a clean clone, no `--release` runs and no handoff of it.
-- Spare reach on the final top: the cells added after placement (tree, global-route repair, routed
-  ECO) leave the worst cell 27.8 um from a spare cluster's centre (`wire11353`, `spare_strip_5`),
-  against 25 um planned; the placed top passes at 23.0 um (`scripts/check_floorplan.py --final`, run 44).
-- Finding R1 is open: the top's global-route estimate reads the worst routed endpoint 70.0 ps better
-  than the routed extraction (25 ps asked), and the base's routed ECO changed 223 cells (200 asked). On
-  that path the gap is capacitance per layer: long M7 and strip-to-spine runs with more coupling than
-  the layer value, the clock nets' double-spaced M4 runs with less. Routes follow their global routes
-  within 10% (record 27).
-- Port skew at FF is 43.5 ps against 44.6 ps in the base's sign-off, where the flow read the strip's
-  registers at 26 ps: the routed ECO's pass measures from the port registers' mean, sign-off from the
-  mean over all registers (record 27). The pass is not changed for this base.
-- Hold inside the result FIFO (R2, in part): on the base's routed top before its ECO the 1,084 scan
-  inputs of both FIFOs see their capturing clock at most 19.1 ps after the launching one (release 1.1:
-  about 90 ps) and meet hold at FF by +15.3 ps, but 892 of them are driven by a hold buffer from the
-  tree stage's repair, so "without hold buffers" is not shown.
-- Two mutants survive sign-off's draw at the top. `make test` proves that neither changes a port
-  (`tests/formal/`, `doc/verification.rst`).
-- The views carry pessimism that a chip team pays: up to 7.5 ps of setup at SS into the tiles (3.7 to
-  3.8 ps of it at the tiles' clock pins) and up to 25.9 ps of hold at SS at the top's handshake
-  inputs (`doc/integration.rst`, "The views against flat timing").
+- No layout of this RTL passes sign-off yet (run 47 ended at the detailed route, before sign-off).
+- The paths from `rst_n` to the three readys cross the block in the cycle, between the specification's
+  budgets: 65 ps inside the block to `cand*_ready` and 150 ps to `tower_ready` at SS (the interface
+  notes derive them). A buffer, an AND2 and a buffer take 62 ps even in SLVT without wire, so
+  `flow/hallstatt_iso/port_close.tcl` builds each gate after global placement from an inverter, a NOR2
+  and a buffer. On run 47's global route they read -3.0 ps (`cand0_ready`), -0.2 ps (`cand1_ready`) and
+  -26.8 ps (`tower_ready`, about 175 um of wire from `rst_n` to the north edge). Repair did not size the
+  lanes' NOR2x1, whose output net is dont_touch. Not yet tried: a NOR2x2 there, and the tower's NOR2 and
+  buffer at `rst_n` with the buffer driving the port's own wire north (record 29).
+- The strip's data registers load on the take without `rst_n`, since `rst_n` cannot reach their 160
+  enables in the north within its budget. They have no valid bit of their own, so a word loaded at an
+  edge that samples `rst_n` low is never taken by a tile, and no beat is counted.
+- Finding R1 is open: on release 1.2's base the top's global-route estimate read the worst routed
+  endpoint 70.0 ps better than the routed extraction (25 ps asked), and its routed ECO changed 223 cells
+  (200 asked). On that path the gap is capacitance per layer: long M7 and strip-to-spine runs with more
+  coupling than the layer value, the clock nets' double-spaced M4 runs with less (record 27).
+- The routed ECO's port-clock pass measures port skew from the port registers' mean, and sign-off from
+  the mean over all registers: on release 1.2's base the flow read the strip's registers at 26 ps where
+  sign-off read 43.5 ps at FF against 44.6 ps (record 27). The pass is unchanged.
+- Hold inside the result FIFO (R2, in part): on release 1.2's base before its routed ECO the 1,084 scan
+  inputs of both FIFOs met hold at FF by +15.3 ps with capture at most 19.1 ps after launch, but 892 of
+  them are driven by a hold buffer, so "without hold buffers" is not shown.
+- Spare reach on release 1.2's final top was 27.8 um (`wire11353`, `spare_strip_5`) against 25 um
+  planned, and 23.0 um placed (run 44). It has not been measured on run 47.
+- One mutant survives sign-off's draw at the top on this RTL (`copy_timer[1]` stuck at 0), and `make
+  test` proves that it changes no port (`tests/formal/`, `doc/verification.rst`).
+- The views of release 1.1 carry pessimism that a chip team pays: up to 7.5 ps of setup at SS into the
+  tiles and up to 25.9 ps of hold at SS at the top's handshake inputs (`doc/integration.rst`, "The views
+  against flat timing").
 
-## Release 1.2 (in progress)
+## Release 1.2 (not made)
 
-Release 1.2 is a new base with spare cells at both levels, closed before routing, and the first change
-made on it in metal alone: the configuration registers reset to the planned physics setting
-(`inner_r2` 1, `outer_r2` 10, `rho` 6, `alpha` 26; were 1, 9, 0, 32). Its base is closed and replaces
-release 1.1's masks; the release is not made. What stands now:
-
-| part | state |
-|---|---|
-| base | closed: run 42 (top, runs/27_release_1_2_base_closed.rst, on run 41's route) and run 40's tile, **SIGNOFF PASS** at both levels (top 30 passed, tile 28 passed, the lock check passing at both), and again with `signoff run --release` (top 30 passed, tile 28 passed); base revision `bcdfd61` |
-| base against release 1.1 | top setup at SS +10.5 ps (1.1: +10.7), hold at FF +7.4 ps (+10.2); flat (`scripts/flat_timing.sh`) setup +7.4 ps at SS (+9.1), hold +7.4 ps at FF (+6.3); flat insertion 539.4 ps at SS (530.8), skew 58.6 ps at SS and 73.8 ps at FF (67.5, 52.3); port skew 30.3, 38.1, 43.5 ps at SS, TT, FF (at most 44.6); tile +5.4 and +8.9 ps (+14.9, +5.5; run 40); Vt mix RVT 84.0% and SLVT 1.3% (top), 79.1% and 1.5% (tile); IR 0.55% and 0.88% (top), 0.21% (tile); outlines as release 1.1 |
-| spares | 14 top clusters and 12 tile clusters of 16 RVT cells and 3 ties (`flow/*/spares.tcl`), checked for reach, kinds, ties and channels by `scripts/check_floorplan.py`, each check seen to fail on a broken copy |
-| manifest | `base/manifest.json` from `scripts/base_manifest.py`: tool versions, digests of the 60,410 placed cells of the top and the 44,142 of the tile, of the top's GDS layers up to M1 and of every layer of the tile; `make base-check` compares a rebuilt base with it, and fails on a DEF with one cell moved |
-| change | `eco/reset_values.patch` (RTL, model, bench), applied by `make eco-sources` to a copy; bench 11 of 11, coverage 100%, mutants 29 of 30 and 19 of 20 on the copy, in `make test` |
-| metal ECO | run 43 (runs/28_release_1_2_metal_eco.rst): 16 register bits, two by exchanging the base's reset gates of `outer_r2[1:0]` and 14 on 18 spare gates at 0.9 to 22.1 um, setup at SS 335.6 to 626.4 ps into them; 50 nets routed again to 0 markers; spares left at the top 206 and 42 ties (18 used), in each tile all 192 |
-| ECO sign-off | `signoff/hallstatt_iso_eco.toml`: SIGNOFF OPEN, 29 passed, open `frozen` (`layer/M1`); cells added, removed, resized and moved 0; setup at SS +9.6 ps, hold at FF +8.1 ps, port skew 43.4 ps at FF; equivalence with the new RTL passed, and against the base netlist failed on the 16 changed registers (run once) |
-| M1 | the change moves M1 by 42 via enclosure slivers (`scripts/m1_mask.py` fails); `[frozen]` `layer/M1` fails on 45 V1 vias and is a `tool:` row of `signoff/pending` |
-| make signoff | not run for release 1.2 from a clean clone. Run 44, on the main checkout's build with nothing rebuilt (1 h 56 min): the base matched its manifest, tile SIGNOFF PASS, changed top SIGNOFF OPEN (`frozen`), 28 of 32 project steps; failed: the M1 comparison, the views' optimism fault (a script fault, mended in `202b470`), the Vt report (this checkout's `build` lies outside it) and the spare reach on the final top (27.8 um, planned 25); views within 0.3 ps (tiles) and 0.1 ps (top) of flat timing in every corner and mode |
-| findings | R1 open (70.0 ps and 223 cells, capacitance per layer; record 27), R2 in part, R3 fixed, R4 proved; `doc/design_review.rst` |
+Release 1.2 was a new base with spare cells at both levels, closed before routing, with the reset
+configuration changed in metal alone. Its base closed (run 42, **SIGNOFF PASS** at both levels, also with
+`--release`; base revision `bcdfd61`, manifest `base/manifest.json`), and the metal-only change (run 43)
+signed off OPEN on the M1 freeze, which it did not meet: the V1 vias of the 50 rerouted nets moved M1 by
+42 enclosure slivers of 18 by 11 nm. No `make signoff` of the release ran. The RTL at this commit carries
+the new reset values itself, so the next layout needs no metal change. The change's patch and scripts
+stay in the tree but out of the build and of `make test`, and run at `f8b67a9` on the base of `bcdfd61`:
+`eco/` (patch, `metal_eco.tcl`, `eco.mk`), `base/manifest.json`, `signoff/hallstatt_iso_eco.toml`,
+`scripts/eco_plan.py`, `scripts/base_manifest.py`, `scripts/m1_mask.py`, `scripts/spare_inventory.py`
+and their faults in `tests/faults/`. Records 25 to 28 in `runs/` give the base and the change. The spare
+clusters stay in the flow of both levels.
 
 ## Release 1.1
 
@@ -203,7 +209,7 @@ The routed tile (69.4 by 69.4 um, every signal pin on the south edge), from `mak
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module a file; sizes in `iso_pkg.sv` |
-| `tb/` | the self-checking top-level testbench (eight runs) |
+| `tb/` | the self-checking top-level testbench (nine runs) |
 | `model/` | the Python reference model, its tests, and the generator of `tests/cases/` |
 | `tests/` | vectors, deliberate faults and the project's own check scripts' benches |
 | `constraints/` | SDC of both levels and the mode files of sign-off |
@@ -230,7 +236,7 @@ pytest. `.ci/run` installs pytest and the Debian packages it uses.
 | `signoff run signoff/iso_tile.toml` | sign-off of the tile, then of the top with `signoff/hallstatt_iso.toml` |
 | `make handoff` | GDS, LEF with supplies, Liberty at SS, TT and FF, simulation and LVS netlists, SPEF and SDC by mode and corner of each level, in `build/handoff/` |
 | `make handoff-check`, `handoff-report` | the view check (`scripts/check_views.sh`) and the Vt mix and insertion report |
-| `make signoff` | every level from a clean checkout to GDS, then the command's sign-off and the project's checks |
+| `make signoff` | every level from a clean checkout to GDS, then the command's sign-off and the project's checks; `NUM_CORES` (8) threads for every step but the top's route stage, which takes `TOP_ROUTE_CORES` (14) |
 | `make top-image`, `tile-route-image` | pictures of the placed and routed top (in `build/hallstatt_iso/images/`, the routed one copied to `doc/images/`) and of the routed tile (`doc/images/`) |
 
 Builds go to `build/`, which is never committed.
