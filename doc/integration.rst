@@ -1253,11 +1253,16 @@ gates it uses.
 Status
 ------
 
-Release 1.2's base is closed (run 42, runs/27_release_1_2_base_closed.rst): SIGNOFF PASS for ``iso_tile``
-and ``hallstatt_iso``, its manifest in ``base/manifest.json``, base revision ``bcdfd61``. It replaces
-release 1.1's placement and masks. Its first metal-only change (run 43) is made, but it moves M1 by 42
-via enclosure slivers, so release 1.2 is not released; until it is, the views and databases handed to
-the chip team are release 1.1's, and the next metal-only change starts from this base as described above.
+The RTL at the current commit closes ``cand0``, ``cand1`` and ``tower`` in the cycle in which ``rst_n``
+is low and resets the configuration to the planned physics setting. Its layout is built anew (run 47,
+runs/29_reset_port_close.rst) and is not signed off, so the views and databases handed to the chip team
+are release 1.1's, which transfer and drop an item at the first edge that samples ``rst_n`` low.
+
+Release 1.2's base (run 42, runs/27_release_1_2_base_closed.rst, base revision ``bcdfd61``) closed with
+SIGNOFF PASS at both levels, and its metal-only change (run 43) moved M1 by 42 via enclosure slivers.
+Release 1.2 is not made: the current RTL carries its reset values, and the spare inventory above is that
+of its base after the change. The next layout keeps the spare clusters, and its inventory is that of its
+own base.
 
 Release 1.1 is commit ``940c056``, built by run 39 (runs/24_release_1_1_signoff.rst), one ``make
 signoff`` from a clean checkout with the specification's lock beside it. Both levels are signed off:

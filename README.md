@@ -84,8 +84,9 @@ Open points:
   `flow/hallstatt_iso/port_close.tcl` builds each gate after global placement from an inverter, a NOR2
   and a buffer. On run 47's global route they read -3.0 ps (`cand0_ready`), -0.2 ps (`cand1_ready`) and
   -26.8 ps (`tower_ready`, about 175 um of wire from `rst_n` to the north edge). Repair did not size the
-  lanes' NOR2x1, whose output net is dont_touch. Not yet tried: a NOR2x2 there, and the tower's NOR2 and
-  buffer at `rst_n` with the buffer driving the port's own wire north (record 29).
+  lanes' NOR2x1, whose output net is dont_touch. A trial with NOR2x2 there and the tower's gate at
+  `rst_n` read worse (run 48, record 29). Not yet tried: sizing the lanes' NOR in the routed ECO, and a
+  planned M7 route for the tower's branch, as the load buses have.
 - The strip's data registers load on the take without `rst_n`, since `rst_n` cannot reach their 160
   enables in the north within its budget. They have no valid bit of their own, so a word loaded at an
   edge that samples `rst_n` low is never taken by a tile, and no beat is counted.
