@@ -1233,7 +1233,9 @@ on the tile's DEF):
 clusters further along the spine or builds a set or a clear from ``NAND2``, ``NOR2`` and ``INV``, of
 which these clusters keep some.
 
-A later metal-only change is made as release 1.2's was:
+Release 1.2's change was made as follows, with the targets of ``eco/eco.mk`` at ``f8b67a9``. The current
+makefile leaves them out, because the current RTL needs no metal change, and a later change would take
+them back on the next signed-off base:
 
 1. Write the RTL and test change as a patch in ``eco/``, which ``make eco-sources`` applies to a copy.
 2. ``make eco-plan`` synthesises the copy and lists the registers whose D inputs differ from the base

@@ -872,11 +872,14 @@ Metal-only changes
 ------------------
 
 Once the block has gone to the chip team its base layers are fixed, and a late
-logic change must be made in metal alone. Release 1.2 is a new base with the
-spares, closed at both levels, together with its first metal-only change. The
-change gives the configuration registers the planned physics setting as their
-reset values, so that a reset during a run no longer leaves the engine on a
-test setting.
+logic change must be made in metal alone. Release 1.2 was to be a new base with
+the spares, closed at both levels, together with its first metal-only change.
+The change gives the configuration registers the planned physics setting as
+their reset values, so that a reset during a run no longer leaves the engine on
+a test setting. The method below ran on that base at ``f8b67a9``, whose
+makefile includes ``eco/eco.mk``. The current RTL carries the new reset values
+itself, so the current makefile leaves those targets out, and the next
+metal-only change starts from the next signed-off base.
 
 .. list-table::
    :header-rows: 1
