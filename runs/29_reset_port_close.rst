@@ -166,5 +166,58 @@ endpoints): repair left the 175 um port net unbuffered (38 fF, 119.8 ps of wire,
 pin), and the three NOR2x2 put 6.3 fF on the lanes' inverter, so the lanes read -6.5 and -7.1 ps. The run
 was stopped there.
 
-The detailed route started at 00:00 UTC on 14 threads and had not ended when this record was written
-(2,599 markers in its third iteration). No sign-off of run 47 has run.
+The detailed route (14 threads, 00:00 to 01:48 UTC) ended after 57 iterations with 19 markers, all metal
+spacing beside the tile strips at the outline of ``u_tile_0`` (x 8.003 to 8.064 and x 77.454 to 77.467),
+the kind that run 41 left as well. The fill stage's ECO then ran on the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (the flow's own extraction, SS)
+     - setup WNS
+     - TNS
+     - hold
+   * - routed extraction before the ECO
+     - -27.14 ps
+     - -67.85 ps
+     - +11.94 ps
+   * - after hold repair (41 cells new or resized) and the incremental route of 82 nets (markers 32,
+       2, 1, 0)
+     - -30.25 ps, 56 endpoints
+     - -366.10 ps
+     - +15.88 ps
+   * - after the threshold-voltage swaps (7 made)
+     - -11.18 ps, ``tower_ready`` alone
+     - -11.18 ps
+     - +12.89 ps
+
+On release 1.2's base the routed extraction read 70 ps worse than the global route (finding R1). Here the
+worst endpoint reads -26.8 ps at the global route and -27.1 ps routed, and both are ``tower_ready``.
+
+Sign-off of run 47
+------------------
+
+``signoff run signoff/iso_tile.toml -j 4 --record`` and ``signoff run signoff/hallstatt_iso.toml -j 10
+--record`` ran side by side on the final databases (773 s and 1,058 s).
+
+.. code-block:: text
+
+   SIGNOFF PASS iso_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   FAIL  slack        29 of 30 items passed, 55 s
+           fail output_setup/func/SS: -0.011185 ns (at least 0), rst_n to tower_ready; 1 of 55 endpoints miss, by 0.01119 ns in all
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail iso_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL hallstatt_iso (not signed off): 27 passed; failed: slack, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's figures: hold +16.49 ps, port skew 24.4 ps, clock latency 476.0 ps and skew 52.2 ps (sign-off's
+own), cell area 3,439.3 um2, 11,832 synthesised cells, 373,839 um of wire. The tile's equal run 40's
+(setup +5.363 ps, hold +8.869 ps); its power reads 1.424 mW against 1.416 mW, on the bench's workload
+with the new reset values.
+
+``levels`` read the tile's sign-off folder while the tile's own run, started at the same time, had
+emptied it. That is the likely cause, and the top's run was not repeated with the tile's run finished.
+Flat timing, the views, the hand-off and the project's checks of ``make signoff`` did not run on run 47.
+
+The one miss is the tower's ``rst_n`` branch: the fill stage's ECO took it from -27.1 to -11.2 ps by Vt
+swaps and sizing alone. Not yet done: a routed ECO that rebuffers that one net, or a planned M7 route for
+it as the load buses have.

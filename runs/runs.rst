@@ -575,12 +575,15 @@ the figure was not taken at that stage.
    * - 47
      - top, ``make handoff-top-database NUM_CORES=8`` on ``7033f2c`` from synthesis, route stage on 14
        threads
-     - detailed route, not ended at the time of this record
-     - -26.8 ps at global route (``tower_ready``; ``cand0_ready`` -3.0, ``cand1_ready`` -0.2)
-     - -30.0 ps
-     - met at the 18 ps margin
+     - final (GDS); detailed route 1 h 48 min, 57 iterations, 19 markers at the tile strips; the fill
+       stage's ECO 41 cells, 82 nets, 7 Vt swaps; sign-off of both levels side by side: tile SIGNOFF PASS (27 passed), top SIGNOFF FAIL
+       (27 passed; ``slack``, ``rst_n`` to ``tower_ready`` -11.19 ps at SS, and ``levels``)
+     - -11.18 ps after the ECO (``tower_ready`` alone; -26.8 ps at global route, -27.14 ps routed before
+       the ECO)
+     - -11.18 ps
+     - +12.89 ps (the flow's)
      - 0
-     - -
+     - 0 after the ECO's route
      - die 81,519
      - -
      - ``29_reset_port_close.rst``

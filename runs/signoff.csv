@@ -2,19 +2,19 @@ name,figure,value
 hallstatt_iso,bench_clean_event_cycles,196
 hallstatt_iso,bench_event_cycles,214
 hallstatt_iso,bench_latency_cycles,13
-hallstatt_iso,cell_area_um2,3450.04
+hallstatt_iso,cell_area_um2,3439.35
 hallstatt_iso,clean_event_cycles,196
 hallstatt_iso,core_area_um2,81453.9
 hallstatt_iso,die_area_um2,81518.8
 hallstatt_iso,excepted_endpoints,0
 hallstatt_iso,exceptions,2
-hallstatt_iso,hold_slack_ns,0.010193
+hallstatt_iso,hold_slack_ns,0.01649
 hallstatt_iso,period_ns,0.892
-hallstatt_iso,power_mw,25.669
-hallstatt_iso,setup_slack_ns,0.010743
-hallstatt_iso,synth_cells,11840
-hallstatt_iso,timed_endpoints,19326
-hallstatt_iso,wire_length_um,385623
+hallstatt_iso,power_mw,8.70371
+hallstatt_iso,setup_slack_ns,-0.011185
+hallstatt_iso,synth_cells,11832
+hallstatt_iso,timed_endpoints,19360
+hallstatt_iso,wire_length_um,373839
 hallstatt_iso_eco,bench_clean_event_cycles,196
 hallstatt_iso_eco,bench_event_cycles,214
 hallstatt_iso_eco,bench_latency_cycles,13
@@ -41,7 +41,7 @@ iso_tile,excepted_endpoints,0
 iso_tile,exceptions,2
 iso_tile,hold_slack_ns,0.008869
 iso_tile,period_ns,0.892
-iso_tile,power_mw,1.41633
+iso_tile,power_mw,1.42392
 iso_tile,setup_slack_ns,0.005363
 iso_tile,synth_cells,18330
 iso_tile,timed_endpoints,10354

@@ -69,21 +69,38 @@ Its function passes `make test` from a clean clone (bench 9 of 9 runs with `test
 is **not signed off**. Run 47 (runs/29_reset_port_close.rst) builds the top of this RTL from synthesis
 on the rebuilt tile (run 45, equal to release 1.2's base tile in `base/manifest.json`). After the global
 route's repair it met setup everywhere but at the three new port paths (`tower_ready` -26.8 ps,
-`cand0_ready` -3.0 ps, `cand1_ready` -0.2 ps at SS) and met hold at the flow's margin. Its detailed
-route had not ended when this commit was made, and no sign-off of it has run.
+`cand0_ready` -3.0 ps, `cand1_ready` -0.2 ps at SS). Routed, with the fill stage's ECO (41 cells, 82 nets
+routed again to 0 markers, 7 Vt swaps), the flow's own extraction reads setup at SS met everywhere but at
+`tower_ready` (-11.18 ps) and hold +12.89 ps. Its sign-off ran on both levels side
+by side (4 and 10 threads). `iso_tile`: **SIGNOFF PASS**, 27 passed (run 45's tile, equal to run 40's).
+`hallstatt_iso`: **SIGNOFF FAIL**, 27 passed, failed `slack` and `levels`:
+
+- `slack` fails at output setup in `func` at SS, `rst_n` to `tower_ready`, -11.19 ps, one endpoint of
+  55. Every other setup and hold item passes (hold +16.5 ps), and so do port skew (24.4 ps), DRC, LVS, IR,
+  equivalence with the synthesised netlist and with the RTL, and the bench on both netlists.
+- `levels` found no run of the tile's own on its GDS, probably because the tile's run, started beside it,
+  had not written its verdict when the top read its folder. The top's run was not repeated.
+
+Flat timing, the views, the hand-off and `make signoff` were not run on it.
+
+![routed top, run 47](doc/images/hallstatt_iso_route_run47.png)
+
+Run 47's routed top, from `make top-image` on its final database (same outline, tiles and spine as
+release 1.1's).
 
 Release 1.1 (`940c056`, run 39) is the last release signed off at both levels, and it has the reset
 defect above. The targets table is release 1.1's.
 
 Open points:
 
-- No layout of this RTL passes sign-off yet (run 47 ended at the detailed route, before sign-off).
+- No layout of this RTL passes sign-off yet (run 47: `hallstatt_iso` SIGNOFF FAIL, `tower_ready` -11.19 ps at SS).
 - The paths from `rst_n` to the three readys cross the block in the cycle, between the specification's
   budgets: 65 ps inside the block to `cand*_ready` and 150 ps to `tower_ready` at SS (the interface
   notes derive them). A buffer, an AND2 and a buffer take 62 ps even in SLVT without wire, so
   `flow/hallstatt_iso/port_close.tcl` builds each gate after global placement from an inverter, a NOR2
   and a buffer. On run 47's global route they read -3.0 ps (`cand0_ready`), -0.2 ps (`cand1_ready`) and
-  -26.8 ps (`tower_ready`, about 175 um of wire from `rst_n` to the north edge). Repair did not size the
+  -26.8 ps (`tower_ready`, about 175 um of wire from `rst_n` to the north edge). Routed and after the
+  fill stage's ECO the lanes meet and `tower_ready` reads -11.18 ps in the flow's own timing. Repair did not size the
   lanes' NOR2x1, whose output net is dont_touch. A trial with NOR2x2 there and the tower's gate at
   `rst_n` read worse (run 48, record 29). Not yet tried: sizing the lanes' NOR in the routed ECO, and a
   planned M7 route for the tower's branch, as the load buses have.
