@@ -144,21 +144,74 @@ proc load_flat {} {
 }
 
 # PORTS
-# The worst slack at every data port of the side, or none where no path is timed. A port held by case
-# analysis keeps a slack property without a path, so the paths are asked for.
-proc scan {view} {
-    set rows {}
-    foreach port [concat [lsort -dictionary [lmap port [all_inputs -no_clocks] { get_full_name $port }]] \
-                        [lsort -dictionary [lmap port [all_outputs] { get_full_name $port }]]] {
-        set object [get_ports $port]
-        set direction [get_property $object direction]
-        set slack none
-        foreach path [find_timing_paths -path_delay $::side -group_path_count 1 -endpoint_path_count 1 \
-                [expr {$direction eq "input" ? "-from" : "-to"}] $object] {
-            set value [expr {[$path slack] * 1e12}]
-            if {abs($value) < 1e20 && ($slack eq "none" || $value < $slack)} { set slack [format %.3f $value] }
+# An input reaches outputs in the same cycle (rst_n to the readys at the top). Its port's slack is taken
+# from its paths to registers, an output's from its paths from registers, and each input-to-output path
+# is compared by its slack alone (the through rows).
+proc port_names {ports} {
+    set names {}
+    foreach port $ports { dict set names [get_full_name $port] 1 }
+    return $names
+}
+
+# Once the inputs and the through paths are read, the paths from inputs to outputs are set false, so that
+# an output's worst path is its register path. No other path changes.
+proc drop_through {} {
+    set_false_path -from [all_inputs -no_clocks] -to [all_outputs]
+}
+
+# The worst path at the port, as {slack pin} with the pin at the other end (for an input the pin of the
+# check, never an output port), or none where no such path is timed. An input's search takes one more
+# endpoint than there are outputs, so that its register path is among them if it has one.
+proc worst_path {object direction} {
+    if {$direction eq "input"} {
+        set outputs [port_names [all_outputs]]
+        set paths [find_timing_paths -path_delay $::side -from $object -group_path_count [expr {[dict size $outputs] + 1}] \
+            -endpoint_path_count 1]
+    } else {
+        set paths [find_timing_paths -path_delay $::side -to $object -group_path_count 1 -endpoint_path_count 1]
+    }
+    set found none
+    foreach path $paths {
+        set value [expr {[$path slack] * 1e12}]
+        if {abs($value) >= 1e20} continue
+        if {$direction eq "input"} {
+            set pin [$path pin]
+            if {[dict exists $outputs [get_full_name $pin]]} continue
+        } else {
+            set pin [[[$path path] start_path] pin]
         }
-        lappend rows [list $direction $port $slack]
+        if {$found eq "none" || $value < [lindex $found 0]} { set found [list [format %.3f $value] $pin] }
+    }
+    return $found
+}
+
+# The worst slack at every data port of the side, or none where no path is timed. A port held by case
+# analysis keeps a slack property without a path, so the paths are asked for. The pin at the other end of
+# each port's path is kept for the path report of the same session.
+proc scan {view} {
+    set ::other_end {}
+    set inputs [lsort -dictionary [lmap port [all_inputs -no_clocks] { get_full_name $port }]]
+    set outputs [all_outputs]
+    set through {}
+    foreach port $inputs {
+        foreach path [find_timing_paths -path_delay $::side -from [get_ports $port] -to $outputs \
+                -group_path_count [llength $outputs] -endpoint_path_count 1] {
+            set value [expr {[$path slack] * 1e12}]
+            if {abs($value) >= 1e20} continue
+            lappend through [list $port [get_full_name [$path pin]] [format %.3f $value]]
+        }
+    }
+    write_rows $::work/${view}_through.tsv {input output slack} $through
+
+    set rows {}
+    foreach direction {input output} ports [list $inputs [lsort -dictionary [lmap port $outputs { get_full_name $port }]]] {
+        if {$direction eq "output"} drop_through
+        foreach port $ports {
+            set found [worst_path [get_ports $port] $direction]
+            set slack [lindex $found 0]
+            if {$slack ne "none"} { dict set ::other_end $port [lindex $found 1] }
+            lappend rows [list $direction $port $slack]
+        }
     }
     if {![llength $rows]} { fail "no port in the $view view" }
     write_rows $::work/${view}_scan.tsv {direction port slack} $rows
@@ -346,7 +399,9 @@ proc time_ports {view chosen scanned} {
     set reports [open $::work/${view}_paths.rpt w]
     foreach entry $chosen {
         lassign $entry rank direction port
-        set text [path_text [expr {$direction eq "input" ? "-from" : "-to"}] [get_ports $port]]
+        if {![dict exists $::other_end $port]} { fail "no register path at $port in the $view view" }
+        set other [dict get $::other_end $port]
+        set text [expr {$direction eq "input" ? [path_text -from [get_ports $port] -to $other] : [path_text -from $other -to [get_ports $port]]}]
         puts $reports "# $rank $direction $port\n$text"
         set row [stages $view $direction $port $text]
         if {abs([dict get $row slack] - [dict get $slacks $port]) > 0.01} {
@@ -419,6 +474,7 @@ proc block_alone {} {
     }
     set_multicycle_path -setup 11 -from [get_ports scan_en]
     set_multicycle_path -hold 10 -from [get_ports scan_en]
+    drop_through
     sta::set_analysis_type_cmd on_chip_variation
 
     set model {}
@@ -498,6 +554,7 @@ proc tabulate {} {
     set counts {}
     set checks {}
     set summary_lines {}
+    set through_lines {}
     foreach run [setting RUNS] {
         lassign [run_parts $run] corner side mode folder
         set check [expr {$side eq "max" ? "setup" : "hold"}]
@@ -524,6 +581,19 @@ proc tabulate {} {
             lassign [split $key /] direction port
             foreach view {model flat} { if {![dict exists $entry $view]} { dict set entry $view none } }
             lappend pairs [list $direction $port [dict get $entry model] [dict get $entry flat]]
+        }
+
+        # every input-to-output path, by its slack alone
+        set through {}
+        foreach view {model flat} {
+            foreach row [read_rows $folder/${view}_through.tsv] { dict set through [dict get $row input]>[dict get $row output] $view [dict get $row slack] }
+        }
+        dict for {name entry} $through {
+            foreach view {model flat} { if {![dict exists $entry $view]} { dict set entry $view none } }
+            lappend pairs [list through $name [dict get $entry model] [dict get $entry flat]]
+            lappend through_lines [format {%-6s %-5s %-5s %-28s %9s %9s %9s} $corner $check $mode $name [ps [dict get $entry model]] \
+                [ps [dict get $entry flat]] [expr {[dict get $entry model] eq "none" || [dict get $entry flat] eq "none" ? "" : \
+                [ps [expr {[dict get $entry flat] - [dict get $entry model]}]]}]]
         }
         set found_check [compare_all [list $corner $side $mode] [lsort -dictionary -index 1 $pairs]]
         lappend checks $found_check
@@ -649,6 +719,8 @@ proc tabulate {} {
         puts $file "\nPorts timed in one view only (model, flat)"
         puts $file [join $singles \n]
     }
+    puts $file "\nInput-to-output paths, by slack only (model, flat, flat less model); compared with the ports below"
+    puts $file [expr {[llength $through_lines] ? [join $through_lines \n] : "none"}]
     puts $file "\nPorts whose slacks differ by more than $limit ps"
     puts $file [join $summary \n]
     puts $file "\nEvery port, model against flat"

@@ -43,20 +43,33 @@ for file in "$tile_db" "$top_db" "$handoff"/iso_tile/iso_tile.v "$handoff"/halls
         exit 1
     fi
 done
+# RUN AND COMMIT
+# The databases are named by the checkout that holds them, and the report's scripts by their own. A
+# checkout's build folder may be a link to a cache outside it, so the checkout is looked for along the path
+# as written, before links are resolved.
+holder() {
+    local dir
+    dir=$(realpath -s "$(dirname "$1")")
+    while [ "$dir" != / ]; do
+        [ -e "$dir/.git" ] && { echo "$dir"; return 0; }
+        dir=$(dirname "$dir")
+    done
+    return 1
+}
+top_holder=$(holder "$top_db") || { echo "vt_insertion_report: FAIL no git checkout holds $top_db"; exit 1; }
+tile_holder=$(holder "$tile_db") || { echo "vt_insertion_report: FAIL no git checkout holds $tile_db"; exit 1; }
 tile_db=$(realpath "$tile_db")
 top_db=$(realpath "$top_db")
 handoff=$(realpath "$handoff")
 
-# RUN AND COMMIT
-# The databases are named by the checkout that holds them, and the report's scripts by their own.
 describe() {
     local commit changed
     commit=$(git -C "$1" rev-parse --short=7 HEAD 2>/dev/null) || return 1
     changed=$(git --no-optional-locks -C "$1" status --porcelain --untracked-files=no 2>/dev/null | wc -l)
     echo "$(git -C "$1" rev-parse --show-toplevel) at commit $commit$([ "$changed" -gt 0 ] && echo ", $changed tracked files changed")"
 }
-databases=$(describe "$(dirname "$top_db")") || { echo "vt_insertion_report: FAIL no git checkout holds $top_db"; exit 1; }
-tile_checkout=$(describe "$(dirname "$tile_db")") || { echo "vt_insertion_report: FAIL no git checkout holds $tile_db"; exit 1; }
+databases=$(describe "$top_holder") || { echo "vt_insertion_report: FAIL no git checkout holds $top_db"; exit 1; }
+tile_checkout=$(describe "$tile_holder") || { echo "vt_insertion_report: FAIL no git checkout holds $tile_db"; exit 1; }
 [ "$tile_checkout" = "$databases" ] || problems+=("the tile's database is from $tile_checkout, the top's from $databases")
 own=$(describe "$scripts") || own="$scripts, outside a git checkout"
 [ -n "$run" ] || run="unnamed (databases of $(date -r "$top_db" '+%Y-%m-%d %H:%M'))"
