@@ -159,7 +159,8 @@ def main():
 
     # TEMPLATES
     # A check's index_1 is the data pin's slew and index_2 the clock pin's, an arc's index_1 the clock
-    # pin's slew and index_2 the load. Each pin's data index ends at its limit.
+    # pin's slew and index_2 the load, an input-to-output arc's index_1 the input's slew and index_2 the
+    # load. Each pin's data index ends at its limit.
     def limit_of(pin):
         for pattern, limit in limits:
             if fnmatch.fnmatchcase(pin, pattern):
@@ -193,8 +194,22 @@ def main():
             "  }"]
         return name
 
+    def through_template(index, loads):
+        for key, lines in templates.items():
+            if key.startswith("view_through") and lines[3].endswith(f'("{formatted(index)}");') and lines[4].endswith(f'("{formatted(loads)}");'):
+                return key
+        name = f"view_through_{len([key for key in templates if key.startswith('view_through')]) + 1}"
+        templates[name] = [
+            f"  lu_table_template({name}) {{",
+            "    variable_1 : input_net_transition;",
+            "    variable_2 : total_output_net_capacitance;",
+            f'    index_1("{formatted(index)}");',
+            f'    index_2("{formatted(loads)}");',
+            "  }"]
+        return name
+
     worst = 0.0
-    checks = arcs = 0
+    checks = arcs = throughs = 0
 
     def pins(group):
         for child in group.groups():
@@ -256,6 +271,37 @@ def main():
                 pin.children.insert(at + 1, f"{indent}max_capacitance : {formatted([arguments.output_limit])};")
             for timing in list(timings):
                 kind = timing.attribute("timing_type")
+                if kind == "combinational":
+                    # An input's arc to the output in the same cycle, late and early, over the input's slew
+                    # up to its limit and the load; its transitions likewise.
+                    related = timing.attribute("related_pin")
+                    name = f"{related}>{pin.name}"
+                    limit = limit_of(related)
+                    index = [slew for slew in data_slews if slew < limit] + [limit]
+                    late = Group(timing.head, timing.indent)
+                    early = Group(timing.head, timing.indent)
+                    for copy, side, condition in ((late, "max", related), (early, "min", "!" + related)):
+                        for child in timing.children:
+                            if isinstance(child, Group) and child.kind in ("cell_rise", "cell_fall", "rise_transition", "fall_transition"):
+                                edge = "rise" if "rise" in child.kind else "fall"
+                                table_kind = "through" if child.kind.startswith("cell") else "through_slew"
+                                loads = table_index(child)
+                                template = through_template(index, loads)
+                                rows = [[lookup(tables, (table_kind, name, edge, side, "plain"), slew, load) for load in loads] for slew in index]
+                                group = Group(f"{child.indent}{child.kind}({template}) {{", child.indent)
+                                group.children = table(child.indent, child.kind, template, rows)[1:-1]
+                                copy.children.append(group)
+                                throughs += 1
+                            elif isinstance(child, Group):
+                                sys.exit(f"view_tables: {name}: a {child.kind} group in a combinational arc")
+                            else:
+                                copy.children.append(child)
+                        at = next(index for index, child in enumerate(copy.children) if isinstance(child, str) and "timing_type" in child)
+                        indent = copy.children[at][: len(copy.children[at]) - len(copy.children[at].lstrip())]
+                        copy.children.insert(at + 1, f'{indent}when : "{condition}";')
+                    position = pin.children.index(timing)
+                    pin.children[position:position + 1] = [late, early]
+                    continue
                 if kind != "rising_edge":
                     continue
                 late = Group(timing.head, timing.indent)
@@ -300,7 +346,8 @@ def main():
 
     with open(arguments.lib, "w") as file:
         file.write("\n".join(line for child in root.children for line in (child.lines() if isinstance(child, Group) else [child])))
-    print(f"VIEW-TABLES {checks} check tables, {arcs} arc tables, reference within {worst:.3f} ps of write_timing_model's")
+    through_text = f", {throughs} input-to-output tables" if throughs else ""
+    print(f"VIEW-TABLES {checks} check tables, {arcs} arc tables{through_text}, reference within {worst:.3f} ps of write_timing_model's")
 
 
 if __name__ == "__main__":

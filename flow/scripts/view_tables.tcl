@@ -217,11 +217,34 @@ foreach data_slew $data_slews {
 }
 
 # ARCS
-# Clock to output without derates, late and early, over the clock's slew and the load.
-unset_input_delay $data
+# Clock to output without derates, late and early, over the clock's slew and the load. Each input that
+# reaches an output in the same cycle (rst_n to the readys, scan_en to the scan outputs at the top) gets
+# its arc to that output the same way, over the input's slew and the load, with the input at time 0 and the
+# other inputs unconstrained. A port's slew is the worst of every arc that drives it.
 set_output_delay 0 -clock clk_core $outputs
 derates 0
 slews $reference_data $reference_clock
+set through {}
+foreach port $data {
+  foreach path [find_timing_paths -path_delay max -from $port -to $outputs -group_path_count [llength $outputs] -endpoint_path_count 1] {
+    if {[$path is_unconstrained]} continue
+    lappend through [list $port [get_ports [get_full_name [$path pin]]]]
+  }
+}
+unset_input_delay $data
+
+proc through_arrivals {input output} {
+  set found {}
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -from $input -${edge}_to $output] 0]
+      if {$path eq "" || [$path is_unconstrained]} { error "no $side path from [get_full_name $input] to a $edge at [get_full_name $output]" }
+      dict set found $edge $side [list [expr {[$path data_arrival_time] * 1e12}] [get_property $output slew_${side}_$edge]]
+    }
+  }
+  return $found
+}
+
 set timing plain
 foreach load $loads {
   set_load $load $outputs
@@ -235,6 +258,24 @@ foreach load $loads {
         }
       }
     }
+  }
+  set_input_transition $reference_clock $clock
+  foreach pair $through {
+    lassign $pair input output
+    set name [get_full_name $input]>[get_full_name $output]
+    set_input_delay 0 -clock clk_core $input
+    foreach data_slew $data_slews {
+      set_input_transition $data_slew $input
+      dict for {edge sides} [through_arrivals $input $output] {
+        dict for {side values} $sides {
+          lassign $values arrival slew
+          row through $name $edge $side plain $data_slew $load $arrival
+          row through_slew $name $edge $side plain $data_slew $load $slew
+        }
+      }
+    }
+    set_input_transition $reference_data $input
+    unset_input_delay $input
   }
 }
 set_load 0 $outputs
