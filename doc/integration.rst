@@ -1262,15 +1262,17 @@ current final stage, whose ECO builds the ``tower_ready`` gate again on the rout
 specification's lock beside it, signs it off at both levels (SIGNOFF PASS for ``iso_tile`` and
 ``hallstatt_iso``): setup at SS +1.6 ps (``rst_n`` to ``cand0_ready``) and hold at FF +9.2 ps at the top,
 flat timing +1.6 and +9.2 ps. The comparison of the top's views with flat timing
-(``scripts/top_model_vs_flat.sh``) failed to run on them, so those views are not shown to be free of
-optimism (runs/30_tower_gate_eco.rst).
+(``scripts/top_model_vs_flat.sh``) stopped on run 49's views. Views written again from run 49's
+databases with the current ``flow/scripts/view_tables.tcl``, outside ``make handoff``, pass it in every
+run (worst optimism +0.0 ps); no ``make signoff`` has run with them (runs/30_tower_gate_eco.rst).
 It is not a release, since no ``make signoff`` from a clean clone built it; the released views and
 databases stay release 1.1's, which transfer and drop an item at the first edge that samples ``rst_n``
 low.
 
 ``rst_n`` now reaches ``cand0_ready``, ``cand1_ready`` and ``tower_ready`` in the cycle, and the top's
 views carry that as a combinational arc from ``rst_n`` to each ready. Their clock-to-output arcs and
-their checks on ``rst_n`` are timed without that path (``flow/scripts/view_tables.tcl``).
+their checks on ``rst_n`` are timed without that path, and the arc itself over the slew at ``rst_n`` and
+the load, late and early (``flow/scripts/view_tables.tcl``).
 
 Release 1.2's base (run 42, runs/27_release_1_2_base_closed.rst, base revision ``bcdfd61``) closed with
 SIGNOFF PASS at both levels, and its metal-only change (run 43) moved M1 by 42 via enclosure slivers.

@@ -245,3 +245,38 @@ The project's checks in the same ``make signoff`` (``flow/signoff.sh``): 24 of 2
   to a folder outside the checkout, as in run 44. Not a finding on the design.
 
 Not run: ``signoff run --release`` at either level, and a ``make signoff`` from a clean clone.
+
+After run 49: the three failed checks
+-------------------------------------
+
+Each was read on run 49's databases and hand-off in the main checkout. No layout changed, and no ``make
+signoff`` has run since.
+
+- ``top-model-vs-flat``. The worst path from ``rst_n`` ends at ``cand0_ready``, an output, with no clock
+  pin in its capture, and the path reader (``stages`` in ``scripts/top_model_vs_flat.tcl``) looked for
+  one. The check now takes an input's slack from its paths to registers and an output's from its paths
+  from registers (paths from inputs to outputs set false for that scan only), and compares each
+  input-to-output path by its slack in rows of its own (commit 18cb40e). On run 49's views it then ran
+  through and failed in every hold run: the views read ``rst_n`` to ``tower_ready`` up to 15.9 ps (SS),
+  13.7 ps (TT) and 11.9 ps (FF) more than flat, and the paths to ``cand0_ready`` and ``cand1_ready`` 3.2
+  to 6.9 ps more, while setup read 3.7 to 5.3 ps less. Cause: ``write_timing_model`` wrote each
+  input-to-output arc as one table over the load, timed at the 40 ps reference slew, with one delay for
+  both sides; at the pin the chip's slew is about 19.5 ps.
+- ``flow/scripts/view_tables.tcl`` and ``view_tables.py`` now time each such arc (``rst_n`` to the three
+  readys, ``scan_en`` to the eight scan outputs) over the input's slew up to its limit and the load, late
+  and early, as they time the clock-to-output arcs (commit 7dd5933). Written again outside ``make
+  handoff`` from run 49's final database, one corner a session with the commit's scripts, the top's views
+  agree with flat within 0.6 ps on the input-to-output paths (all pessimistic), and
+  ``scripts/top_model_vs_flat.sh --jobs 8`` passes in all twelve runs (worst optimism +0.0 ps). The
+  same views with every check 20 ps low (``tests/faults/lower_checks.py``, as ``make signoff``'s fault
+  run makes them) fail it at SS setup and FF hold: 540 pins read more slack than flat, the first
+  ``rst_n`` at +19.8 ps and ``tower_data[35]`` at +20.0 ps. The tile's views,
+  written again with the same scripts, are byte-identical to run 49's at all three corners.
+- ``vt-insertion``. The report resolved the linked ``build/`` before it looked for the checkout. It now
+  looks along the path as written (commit 18cb40e); given the database by its cache path, it still
+  fails with "no git checkout holds". The report itself has not run again.
+- ``top-floorplan-final``. The farthest cell, ``wire11349``, is a BUFx16f that repair placed on
+  ``scan_out_0``'s path in the die's north-east corner (238.9, 324.3 um), 31.0 um from
+  ``spare_strip_5``. It stands at the same place in run 47's final database, so run 47's route stage put
+  it there, not the ECO. It stays open: a cluster nearer that corner needs a new placement.
+

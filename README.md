@@ -35,7 +35,7 @@ tile's layout is run 45's, equal to release 1.2's base tile.
 | insertion, chip pin to any flop | <= 595 ps | 290 ps (tile alone) | 528.3 ps flat at SS | `scripts/clock_insertion.sh` |
 | skew over all flops | <= 100 ps | 22 ps (tile alone) | 80.6 ps flat at SS, 30.1 ps at FF | `scripts/clock_insertion.sh` |
 | flat timing, func and shift | slack >= 0 | | setup +1.6 ps SS, hold +9.2 ps FF | `scripts/flat_timing.sh` |
-| views against flat timing | no more slack than flat, 1.0 ps tolerance | +0.3 ps at worst (`model_vs_flat.sh`, every run) | not compared: `top_model_vs_flat.sh` failed (below) | `scripts/model_vs_flat.sh`, `scripts/top_model_vs_flat.sh` |
+| views against flat timing | no more slack than flat, 1.0 ps tolerance | +0.3 ps at worst (`model_vs_flat.sh`, every run) | +0.0 ps at worst, on run 49's databases with views written again outside `make handoff` (below) | `scripts/model_vs_flat.sh`, `scripts/top_model_vs_flat.sh` |
 | latency, uncontended | <= 16 cycles | | 13 | bench workload |
 | event time, uniform | <= 504 cycles | | 214 (clean event 196) | bench workload |
 | Vt mix | SLVT <= 25%, RVT >= 30% | RVT 79.1%, LVT 19.4%, SLVT 1.5% (22,428 cells) | RVT 85.2%, LVT 13.6%, SLVT 1.3% (23,850 cells); the chip-level report failed (below) | `scripts/vt_mix.py`, `scripts/vt_insertion_report.sh` |
@@ -77,13 +77,18 @@ included), the lock check passing at both. At SS the top reads setup +1.6 ps (`r
 and hold +29.7 ps, at FF hold +9.2 ps; flat timing (`scripts/flat_timing.sh`) reads setup +1.6 ps at SS
 and hold +9.2 ps at FF, and passes in every mode. Of the project's 28 checks in `make signoff`, 24 passed and 4 failed, so `make signoff` failed:
 
-  - `top-model-vs-flat` (and its fault run, which needs it): the top's views against flat timing stop
-    with "a path pin was not found" in every run, so the top's views are not compared. Not diagnosed;
-    the likely cause is the new combinational arc from `rst_n` to the three readys, which the path
-    reader of `scripts/model_common.tcl` does not expect.
-  - `top-floorplan-final`: spare reach 31.0 um (`wire11349`, `spare_strip_5`) against the planned 25 um.
-  - `vt-insertion`: the report finds no git checkout holding the databases, since `build/` is a link to
-    a folder outside the checkout. Its Vt mix is given by `scripts/vt_mix.py` (passed at both levels).
+  - `top-model-vs-flat` (and its fault run, which needs it): the check stopped on the path from `rst_n`
+    to `cand0_ready`, which ends at an output. The check now compares such paths in rows of their own,
+    and on run 49's views it failed there in hold (the view up to 15.9 ps optimistic at SS), since
+    `write_timing_model` had written those arcs at one slew with one delay for both sides.
+    `flow/scripts/view_tables.tcl` now times them over slew and load, late and early. Views written
+    again with it from run 49's databases, outside `make handoff`, pass the check in all twelve runs
+    (worst optimism +0.0 ps). `make signoff` has not run again.
+  - `top-floorplan-final`: spare reach 31.0 um (`wire11349`, a repair buffer on `scan_out_0`'s path in
+    the die's north-east corner, placed by run 47's route stage) against the planned 25 um. Open.
+  - `vt-insertion`: the report found no git checkout holding the databases, since `build/` is a link to
+    a folder outside the checkout. It now looks for the checkout along the path as written; it has not
+    run again. Its Vt mix is given by `scripts/vt_mix.py` (passed at both levels).
 
 The tile's views read at most +0.3 ps of optimism against flat timing. The hand-off views passed
 `scripts/check_views.sh`, and the scan shift passed on all eight top chains.
