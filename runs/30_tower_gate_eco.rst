@@ -274,7 +274,11 @@ signoff`` has run since.
   written again with the same scripts, are byte-identical to run 49's at all three corners.
 - ``vt-insertion``. The report resolved the linked ``build/`` before it looked for the checkout. It now
   looks along the path as written (commit 18cb40e); given the database by its cache path, it still
-  fails with "no git checkout holds". The report itself has not run again.
+  fails with "no git checkout holds". Run again at commit 9f385ac on run 49's databases through the
+  linked ``build/`` (``--jobs 4``), it passed: SLVT 1.5%, 1.3% and 1.5% and RVT 79.1%, 85.2% and 79.6%
+  for the tile, the top's own cells and the chip; flat insertion and skew within their limits in both
+  modes (at most 30.1 ps of skew at FF in shift). Its heading names the checkout's commit at the time of
+  the report, not the commit that built the databases (9b50dbd).
 - ``top-floorplan-final``. The farthest cell, ``wire11349``, is a BUFx16f that repair placed on
   ``scan_out_0``'s path in the die's north-east corner (238.9, 324.3 um), 31.0 um from
   ``spare_strip_5``. It stands at the same place in run 47's final database, so run 47's route stage put

@@ -87,8 +87,8 @@ and hold +9.2 ps at FF, and passes in every mode. Of the project's 28 checks in 
   - `top-floorplan-final`: spare reach 31.0 um (`wire11349`, a repair buffer on `scan_out_0`'s path in
     the die's north-east corner, placed by run 47's route stage) against the planned 25 um. Open.
   - `vt-insertion`: the report found no git checkout holding the databases, since `build/` is a link to
-    a folder outside the checkout. It now looks for the checkout along the path as written; it has not
-    run again. Its Vt mix is given by `scripts/vt_mix.py` (passed at both levels).
+    a folder outside the checkout. It now looks for the checkout along the path as written, and run
+    again alone on run 49's databases it passed.
 
 The tile's views read at most +0.3 ps of optimism against flat timing. The hand-off views passed
 `scripts/check_views.sh`, and the scan shift passed on all eight top chains.
