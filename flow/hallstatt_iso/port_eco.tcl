@@ -3,11 +3,14 @@
 # tower_ready gate again from quicker parts (tower_gate.tcl), legalizes the new cells in gaps opened in the
 # fill with every other cell locked, routes only the nets whose pins changed, with the wire north on M7,
 # and fills the gaps again. A check fails the stage: a net left without wires, a marker of the detailed
-# route, an antenna violation or a placement error.
+# route, an antenna violation or a placement error. Cells that repair left beyond the spare clusters' reach
+# are moved within it on the way (spare_reach.tcl).
 set script_dir [file dirname [info script]]
 source [file join $script_dir eco_procs.tcl]
 source [file join $script_dir guides.tcl]
 source [file join $script_dir tower_gate.tcl]
+source [file join $script_dir spare_reach.tcl]
+source $::env(TOP_FLOORPLAN)/floorplan.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -76,10 +79,17 @@ if {!$swapped} {
     utl::error FLW 9252 "port ECO: no buffer of the rst_n fan-out was swapped"
 }
 
+# SPARE REACH
+# Every cell of the spine and the strip is to lie within 25 um of a spare cluster's centre. Those beyond are
+# moved to 23 um from the nearest, which leaves 2 um for legalization.
+set pulled [spare_reach_pull $block [lrange $cell_bands 0 1] 23.0]
+utl::info FLW 9264 "port ECO: [llength $pulled] cells moved within the spare clusters' reach"
+set placed [lsort -unique [concat $made $pulled]]
+
 # GAPS IN THE FILL
-# Fill within 4 um and one row of a new cell's place goes, and the legaliser then moves only new cells.
+# Fill within 4 um and one row of a new or moved cell's place goes, and the legaliser then moves only those.
 set opened 0
-foreach inst $made {
+foreach inst $placed {
     set box [$inst getBBox]
     set x1 [expr {[$box xMin] - 4 * $dbu}]
     set x2 [expr {[$box xMax] + 4 * $dbu}]
@@ -96,10 +106,10 @@ foreach inst $made {
         }
     }
 }
-utl::info FLW 9241 "port ECO: $opened fill cells taken out round [llength $made] new cells"
+utl::info FLW 9241 "port ECO: $opened fill cells taken out round [llength $placed] new or moved cells"
 set locked {}
 foreach inst [$block getInsts] {
-    if {[lsearch -exact $made $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[lsearch -exact $placed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -113,11 +123,12 @@ foreach inst $made {
     utl::info FLW 9242 [format "port ECO: %s (%s) at (%.2f, %.2f) um" [$inst getName] [[$inst getMaster] getName] \
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+spare_reach_check $block $pulled 25.0
 check_placement
 global_connect
 
 # ROUTE
-# The nets at the new cells have no wires (tower_gate.tcl took them up). The global router reads the
+# The nets at the new and moved cells have no wires (tower_gate.tcl and spare_reach.tcl took them up). The global router reads the
 # routed top as congested, since it gives M7 over the tiles no room (eco_route.tcl), and routes only them.
 global_route -end_incremental -allow_congestion
 set long_run [expr {round(40 * $dbu)}]
