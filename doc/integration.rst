@@ -1256,18 +1256,15 @@ Status
 ------
 
 The RTL at the current commit closes ``cand0``, ``cand1`` and ``tower`` in the cycle in which ``rst_n``
-is low and resets the configuration to the planned physics setting. Its layout is run 49
-(runs/30_tower_gate_eco.rst): run 47's top through the route stage (runs/29_reset_port_close.rst) and the
-current final stage, whose ECO builds the ``tower_ready`` gate again on the routed top. ``make signoff`` in the main checkout, with the
-specification's lock beside it, signs it off at both levels (SIGNOFF PASS for ``iso_tile`` and
-``hallstatt_iso``): setup at SS +1.6 ps (``rst_n`` to ``cand0_ready``) and hold at FF +9.2 ps at the top,
-flat timing +1.6 and +9.2 ps. The comparison of the top's views with flat timing
-(``scripts/top_model_vs_flat.sh``) stopped on run 49's views. Views written again from run 49's
-databases with the current ``flow/scripts/view_tables.tcl``, outside ``make handoff``, pass it in every
-run (worst optimism +0.0 ps); no ``make signoff`` has run with them (runs/30_tower_gate_eco.rst).
-It is not a release, since no ``make signoff`` from a clean clone built it; the released views and
-databases stay release 1.1's, which transfer and drop an item at the first edge that samples ``rst_n``
-low.
+is low and resets the configuration to the planned physics setting. Its layout is run 51
+(runs/31_spare_reach.rst): run 47's top through the route stage (runs/29_reset_port_close.rst) and the
+current final stage, whose ECO builds the ``tower_ready`` gate again on the routed top and moves three
+repair buffers within the spare clusters' reach. ``make signoff``, with the specification's lock beside
+it, signs it off at both levels (SIGNOFF PASS for ``iso_tile`` and ``hallstatt_iso``) and passes every
+project check: setup at SS +1.6 ps (``rst_n`` to ``cand0_ready``) and hold at FF +9.2 ps at the top,
+flat timing +1.6 and +9.2 ps, the top's views at most +0.0 ps optimistic against flat timing. It is not
+a release, since no ``make signoff`` from a clean clone built it; the released views and databases stay
+release 1.1's, which transfer and drop an item at the first edge that samples ``rst_n`` low.
 
 ``rst_n`` now reaches ``cand0_ready``, ``cand1_ready`` and ``tower_ready`` in the cycle, and the top's
 views carry that as a combinational arc from ``rst_n`` to each ready. Their clock-to-output arcs and

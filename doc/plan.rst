@@ -760,7 +760,13 @@ is its row and column. Reports and the ECO find the spares by these names.
 Each level's ``spares.tcl`` inserts the clusters in ``POST_GLOBAL_PLACE_TCL``,
 after global placement and before the scan chains are stitched, and detailed
 placement puts them on legal sites. The top's clusters lie in the spine and the
-strip only, and none lies in a row channel.
+strip only, and none lies in a row channel. They are spread over the extent of
+the logic at global placement, and repair in the later stages can put a buffer
+beyond it. The top's final stage therefore moves every cell of the spine and
+the strip that lies more than 25 um from a cluster's centre to 23 um from the
+nearest one, and legalizes and routes it with the port ECO's cells
+(``flow/hallstatt_iso/spare_reach.tcl``); the stage fails if a moved cell is
+still beyond 25 um after legalization.
 
 - Gate inputs and the register's D are tied to the cluster's TIELO cells, and
   gate outputs are left open.

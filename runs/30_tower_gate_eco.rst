@@ -282,5 +282,6 @@ signoff`` has run since.
 - ``top-floorplan-final``. The farthest cell, ``wire11349``, is a BUFx16f that repair placed on
   ``scan_out_0``'s path in the die's north-east corner (238.9, 324.3 um), 31.0 um from
   ``spare_strip_5``. It stands at the same place in run 47's final database, so run 47's route stage put
-  it there, not the ECO. It stays open: a cluster nearer that corner needs a new placement.
+  it there, not the ECO. It stays open: a cluster nearer that corner needs a new placement. Run 51
+  (``31_spare_reach.rst``) moves it and two more such buffers within reach in the final stage instead.
 

@@ -615,3 +615,29 @@ the figure was not taken at that stage.
      - die 81,519
      - -
      - ``30_tower_gate_eco.rst``
+   * - 50
+     - both, ``make signoff NUM_CORES=8`` on run 49's databases at ``ebf4032``, the top's views written
+       again with the new view scripts
+     - sign-off: tile and top SIGNOFF PASS (27 and 29 passed), project checks 27 of 28 (spare reach
+       31.0 um failed)
+     - +1.6 ps (sign-off, as run 49)
+     - 0
+     - +9.2 ps at FF
+     - 0
+     - 0
+     - die 81,519
+     - -
+     - ``31_spare_reach.rst``
+   * - 51
+     - top, the final stage of ``310d567`` on run 47's routed database (the port ECO and three cells
+       moved within the spare reach), 8 threads
+     - final (GDS); ``make signoff NUM_CORES=8``: tile and top SIGNOFF PASS (27 and 29 passed), project
+       checks 28 of 28, spare reach 23.3 um
+     - +1.6 ps (sign-off, ``rst_n`` to ``cand0_ready``); flat +1.6 ps
+     - 0
+     - +9.2 ps at FF (sign-off and flat)
+     - 0
+     - 0 markers after the ECO's route
+     - die 81,519
+     - -
+     - ``31_spare_reach.rst``

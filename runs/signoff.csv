@@ -10,11 +10,11 @@ hallstatt_iso,excepted_endpoints,0
 hallstatt_iso,exceptions,2
 hallstatt_iso,hold_slack_ns,0.00924
 hallstatt_iso,period_ns,0.892
-hallstatt_iso,power_mw,25.7914
+hallstatt_iso,power_mw,25.7911
 hallstatt_iso,setup_slack_ns,0.001555
 hallstatt_iso,synth_cells,11832
 hallstatt_iso,timed_endpoints,19360
-hallstatt_iso,wire_length_um,373845
+hallstatt_iso,wire_length_um,373833
 hallstatt_iso_eco,bench_clean_event_cycles,196
 hallstatt_iso_eco,bench_event_cycles,214
 hallstatt_iso_eco,bench_latency_cycles,13

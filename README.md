@@ -17,9 +17,9 @@ and on the spine. Picture from `flow/hallstatt_iso/save_image.tcl`, as `make top
 
 ## Targets and measured results
 
-Figures are from run 49, the `make signoff NUM_CORES=8` of commit `9b50dbd`'s databases in the main
-checkout (runs/30_tower_gate_eco.rst; not a release, Status), unless the row names another run. The
-tile's layout is run 45's, equal to release 1.2's base tile.
+Figures are from run 51, the `make signoff NUM_CORES=8` of commit `310d567`'s databases
+(runs/31_spare_reach.rst; not a release, Status), unless the row names another run. The tile's layout
+is run 45's, equal to release 1.2's base tile.
 
 | target | limit | tile | top | from |
 |---|---|---|---|---|
@@ -35,13 +35,14 @@ tile's layout is run 45's, equal to release 1.2's base tile.
 | insertion, chip pin to any flop | <= 595 ps | 290 ps (tile alone) | 528.3 ps flat at SS | `scripts/clock_insertion.sh` |
 | skew over all flops | <= 100 ps | 22 ps (tile alone) | 80.6 ps flat at SS, 30.1 ps at FF | `scripts/clock_insertion.sh` |
 | flat timing, func and shift | slack >= 0 | | setup +1.6 ps SS, hold +9.2 ps FF | `scripts/flat_timing.sh` |
-| views against flat timing | no more slack than flat, 1.0 ps tolerance | +0.3 ps at worst (`model_vs_flat.sh`, every run) | +0.0 ps at worst, on run 49's databases with views written again outside `make handoff` (below) | `scripts/model_vs_flat.sh`, `scripts/top_model_vs_flat.sh` |
+| views against flat timing | no more slack than flat, 1.0 ps tolerance | +0.3 ps at worst (`model_vs_flat.sh`, every run) | +0.0 ps at worst (every run, the paths from `rst_n` to the readys included) | `scripts/model_vs_flat.sh`, `scripts/top_model_vs_flat.sh` |
 | latency, uncontended | <= 16 cycles | | 13 | bench workload |
 | event time, uniform | <= 504 cycles | | 214 (clean event 196) | bench workload |
-| Vt mix | SLVT <= 25%, RVT >= 30% | RVT 79.1%, LVT 19.4%, SLVT 1.5% (22,428 cells) | RVT 85.2%, LVT 13.6%, SLVT 1.3% (23,850 cells); the chip-level report failed (below) | `scripts/vt_mix.py`, `scripts/vt_insertion_report.sh` |
+| Vt mix | SLVT <= 25%, RVT >= 30% | RVT 79.1%, LVT 19.4%, SLVT 1.5% (22,428 cells) | RVT 85.2%, LVT 13.6%, SLVT 1.3% (23,850 cells); chip RVT 79.6%, SLVT 1.5% (292,986 cells) | `scripts/vt_mix.py`, `scripts/vt_insertion_report.sh` |
 | utilization, tile | 60% | 65.0% routed, 57% placed (run 8) | | sign-off; run 8 |
 | tile aspect | near square | 1.00 (69.39 um) | | |
 | channels | <= 12 um, repeaters only | | 8 um; buffers and inverters only in all 14 channels, final | `scripts/check_floorplan.py` |
+| spare reach | a cluster within 25 um of every logic cell | | 23.3 um at worst (`wire11514`), final | `scripts/check_floorplan.py` |
 | die area | tile <= 4,900 um2, top <= 83,000 um2 | 69.39 x 69.39 um (4,815 um2) | 240.2 x 339.4 um (81,519 um2) | sign-off goals |
 | static IR drop | tile 1.0%, top 2.0% | 0.21% | 0.51% VDD, 0.92% VSS | sign-off ir |
 | power, workload at TT | | 1.424 mW | 25.79 mW (the twelve tiles' 17.09 mW included) | sign-off power |
@@ -67,40 +68,36 @@ Its function passes `make test` from a clean clone (`9b50dbd`: 21 of 21 steps in
 runs with `test=reset_edge`, coverage 100% of lines and branches, mutants 30 of 30 and 19 of 20, the
 survivor proved harmless).
 
-Its layout is run 49 (runs/30_tower_gate_eco.rst): the tile of run 45, equal to release 1.2's base tile
+Its layout is run 51 (runs/31_spare_reach.rst): the tile of run 45, equal to release 1.2's base tile
 in `base/manifest.json`; the top of run 47 from synthesis through the route stage
-(runs/29_reset_port_close.rst); and this commit's final stage, whose ECO builds the `tower_ready` gate
-again on the routed top (`flow/hallstatt_iso/port_eco.tcl`). Run 47 alone had missed `rst_n` to
-`tower_ready` by 11.19 ps at SS. `make signoff NUM_CORES=8` ran in the main checkout on these databases, with the specification's lock
-beside it: `iso_tile` **SIGNOFF PASS** (27 passed), `hallstatt_iso` **SIGNOFF PASS** (29 passed, `levels`
-included), the lock check passing at both. At SS the top reads setup +1.6 ps (`rst_n` to `cand0_ready`)
-and hold +29.7 ps, at FF hold +9.2 ps; flat timing (`scripts/flat_timing.sh`) reads setup +1.6 ps at SS
-and hold +9.2 ps at FF, and passes in every mode. Of the project's 28 checks in `make signoff`, 24 passed and 4 failed, so `make signoff` failed:
+(runs/29_reset_port_close.rst); and the final stage of `310d567`, built again on run 47's routed
+database. That stage's ECO (`flow/hallstatt_iso/port_eco.tcl`) builds the `tower_ready` gate again,
+which run 47 alone had missed by 11.19 ps at SS, and moves the three repair buffers that run 47's route
+stage had put beyond the spare clusters' planned reach to within it (`spare_reach.tcl`).
 
-  - `top-model-vs-flat` (and its fault run, which needs it): the check stopped on the path from `rst_n`
-    to `cand0_ready`, which ends at an output. The check now compares such paths in rows of their own,
-    and on run 49's views it failed there in hold (the view up to 15.9 ps optimistic at SS), since
-    `write_timing_model` had written those arcs at one slew with one delay for both sides.
-    `flow/scripts/view_tables.tcl` now times them over slew and load, late and early. Views written
-    again with it from run 49's databases, outside `make handoff`, pass the check in all twelve runs
-    (worst optimism +0.0 ps). `make signoff` has not run again.
-  - `top-floorplan-final`: spare reach 31.0 um (`wire11349`, a repair buffer on `scan_out_0`'s path in
-    the die's north-east corner, placed by run 47's route stage) against the planned 25 um. Open.
-  - `vt-insertion`: the report found no git checkout holding the databases, since `build/` is a link to
-    a folder outside the checkout. It now looks for the checkout along the path as written, and run
-    again alone on run 49's databases it passed.
+`make signoff NUM_CORES=8` ran on these databases in a clone of `310d567`, with the specification's
+lock beside it, and ended `signoff: 28 passed, 0 failed`: `iso_tile` **SIGNOFF PASS** (27 passed),
+`hallstatt_iso` **SIGNOFF PASS** (29 passed, `levels` included), the lock check passing at both, and all
+of the project's own checks. At SS the top reads setup +1.6 ps (`rst_n` to `cand0_ready`) and hold
++29.7 ps, at FF hold +9.2 ps; flat timing (`scripts/flat_timing.sh`) reads the same and passes in every
+mode. The top's views read at most +0.0 ps of optimism against flat timing, the paths from `rst_n` to
+the readys included, and the tile's +0.3 ps. The farthest cell from a spare cluster is 23.3 um away
+(`wire11514`), against 25 um planned. The hand-off views passed `scripts/check_views.sh`, the Vt and
+insertion report passed, and the scan shift passed on all eight top chains.
 
-The tile's views read at most +0.3 ps of optimism against flat timing. The hand-off views passed
-`scripts/check_views.sh`, and the scan shift passed on all eight top chains.
+`signoff run --release` then ran on the same databases, each level with its own `--out`: `iso_tile`
+**SIGNOFF PASS** (28 passed, `record` included, 772 s) and `hallstatt_iso` **SIGNOFF PASS** (30 passed,
+1,237 s). The release bars pass, but the build they judged was not made from a clean clone (below).
 
-![routed top, run 49](doc/images/hallstatt_iso_route_run49.png)
+![routed top, run 51](doc/images/hallstatt_iso_route_run51.png)
 
-Run 49's routed top, from `make top-image` on its final database (same outline, tiles and spine as
+Run 51's routed top, from `make top-image` on its final database (same outline, tiles and spine as
 release 1.1's).
 
-This is not a release: the databases were built in the main checkout at several commits (`7033f2c` to
-`9b50dbd`), not by one `make signoff` from a clean clone, and `signoff run --release` was not run. Release 1.1
-(`940c056`, run 39) is the last release, and it has the reset defect above.
+This is not a release: the databases were built at several commits (run 47's top at `7033f2c`, the
+final stage at `310d567`) and the build folder was carried over from the main checkout, not made by one
+`make signoff` from a clean clone. Release 1.1 (`940c056`, run 39) is the last release, and it has the
+reset defect above.
 
 Open points:
 
@@ -113,28 +110,32 @@ Open points:
   clock arrival over every register, the tiles' included (490.9 ps at SS), while sign-off and the
   interface notes count them over the top's own registers (476.0 ps). Flat timing is therefore about
   14 ps stricter than the specification at the inputs and as much looser at the outputs. The check is
-  unchanged; run 49's last swap pass gave the inputs the margin to meet it (record 30).
+  unchanged; the final stage's swap pass gave the inputs the margin to meet it (record 30).
 - The final stage rebuilds the `tower_ready` gate on the routed database, so the placed and routed
   databases of the earlier stages still hold the gate that `port_close.tcl` builds. `port_eco.tcl`
   repeats the incremental route and its checks of `eco_route.tcl` and the swap list's application of
   `eco.tcl`, and `tower_gate.tcl` two helpers of `port_close.tcl`: sharing them changes the inputs of
   the route and place stages, so it waits for the next full build. The ECO's own guards (no M7 run,
-  markers, antenna, unrouted nets, no swap list) have not been seen to fail on a bad input.
+  markers, antenna, unrouted nets, no swap list) have not been seen to fail on a bad input; the spare
+  reach guard has, in a scratch session of its procedures (record 31).
+- The spare clusters are spread over the logic's extent at global placement, and the final stage moves
+  what repair puts beyond their reach. A placement that spread them over each band's full width would
+  need no move; it waits for the next full build.
 - The strip's data registers load on the take without `rst_n`, since `rst_n` cannot reach their 160
   enables in the north within its budget. They have no valid bit of their own, so a word loaded at an
   edge that samples `rst_n` low is never taken by a tile, and no beat is counted.
 - Finding R1 is open: on release 1.2's base the top's global-route estimate read the worst routed
   endpoint 70.0 ps better than the routed extraction (25 ps asked), and its routed ECO changed 223 cells
   (200 asked). On run 47 the two agreed within 0.3 ps on its worst endpoint; the cell count of its
-  routed ECOs is 41 (route stage) and 5 rebuilt plus 3 and 8 swaps (final stage).
+  routed ECOs is 41 (route stage) and 5 rebuilt, 3 moved and 3 and 8 swaps (final stage).
 - The routed ECO's port-clock pass measures port skew from the port registers' mean, and sign-off from
   the mean over all registers: on release 1.2's base the flow read the strip's registers at 26 ps where
-  sign-off read 43.5 ps at FF against 44.6 ps (record 27). Run 49 reads 24.4 ps at SS in sign-off.
+  sign-off read 43.5 ps at FF against 44.6 ps (record 27). Run 51 reads 24.4 ps at SS in sign-off.
 - Hold inside the result FIFO (R2, in part): on release 1.2's base before its routed ECO the 1,084 scan
   inputs of both FIFOs met hold at FF by +15.3 ps with capture at most 19.1 ps after launch, but 892 of
   them are driven by a hold buffer, so "without hold buffers" is not shown.
-- Spare reach on run 49's final top is 31.0 um (`wire11349`, `spare_strip_5`) against 25 um planned
-  (release 1.2's final top: 27.8 um); `make signoff` fails on it.
+- The Vt and insertion report's heading names the checkout's commit at the time of the report, not the
+  commit that built the databases.
 - One mutant survives sign-off's draw at the top on this RTL (`copy_timer[1]` stuck at 0), and `make
   test` proves that it changes no port (`tests/formal/`, `doc/verification.rst`).
 
