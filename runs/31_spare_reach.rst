@@ -134,5 +134,25 @@ side by side (18:42 to 19:03 UTC):
 The top's run took 1,237 s (``drc`` the longest, ``mutants`` 785 s, its survivor ``copy_timer[1]`` stuck
 at 0 as before), the tile's 772 s.
 
+The ECO's guards on bad inputs
+------------------------------
+
+The final stage's ECO stops on a net left without wires, on markers in its route's report, on a route
+that wrote no report, and on a wire north with no run moved to M7. None of these had been seen to fail.
+Their procedures (``eco_procs.tcl``, ``guides.tcl``) were run in a scratch session on run 51's final
+database, each on a bad input, with the comparison that ``port_eco.tcl`` makes:
+
+- ``eco_unrouted``: 0 nets without wires, and 1 once the wires of ``net11346`` were taken up, where the
+  stage stops with FLW-9248.
+- ``eco_route_markers``: 0 markers in the ECO's own report ``6_port_eco_drc.rpt``, 1 in a copy with one
+  planted ``violation type: Short`` entry (FLW-9247 in the stage), and FLW-9179 on a report that does not
+  exist.
+- ``promote_guide_runs``: 0 runs moved on ``net11731`` (between two hold buffers), whose guides are all
+  short, where the stage stops with FLW-9245 (on ``net11346``, with a 167 um run on M3, it moved 1).
+
+Not shown: the antenna guard, which cannot fire on this kit (the platform has no antenna rules, and
+sign-off's ``antenna`` item is not applicable), and the guard on a missing swap list. The stage itself was
+not run on a bad input.
+
 Not run: a ``make signoff`` from a clean clone, which would build every stage from synthesis at one
 commit.

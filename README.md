@@ -115,9 +115,10 @@ Open points:
   databases of the earlier stages still hold the gate that `port_close.tcl` builds. `port_eco.tcl`
   repeats the incremental route and its checks of `eco_route.tcl` and the swap list's application of
   `eco.tcl`, and `tower_gate.tcl` two helpers of `port_close.tcl`: sharing them changes the inputs of
-  the route and place stages, so it waits for the next full build. The ECO's own guards (no M7 run,
-  markers, antenna, unrouted nets, no swap list) have not been seen to fail on a bad input; the spare
-  reach guard has, in a scratch session of its procedures (record 31).
+  the route and place stages, so it waits for the next full build. The ECO's guards on unrouted nets,
+  route markers, a missing route report, no M7 run and the spare reach were seen to fail on bad inputs,
+  but only in scratch sessions of their procedures, not in the stage (record 31); the antenna guard
+  cannot fire on this kit, and the guard on a missing swap list was not tried.
 - The spare clusters are spread over the logic's extent at global placement, and the final stage moves
   what repair puts beyond their reach. A placement that spread them over each band's full width would
   need no move; it waits for the next full build.
