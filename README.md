@@ -64,9 +64,9 @@ The RTL at this commit differs from release 1.1's in two ways:
 - The configuration registers reset to the planned physics setting (`inner_r2` 1, `outer_r2` 10, `rho`
   6, `alpha` 26; release 1.1: 1, 9, 0, 32), the change that release 1.2 was to make in metal.
 
-Its function passes `make test` from a clean clone (`9b50dbd`: 21 of 21 steps in 1,441 s, bench 9 of 9
-runs with `test=reset_edge`, coverage 100% of lines and branches, mutants 30 of 30 and 19 of 20, the
-survivor proved harmless).
+Its function passes `.ci/run` (which calls `make test`) from a clean clone under `env -i` with an empty
+home (`4d20071`: 21 of 21 steps in 1,088 s, bench 9 of 9 runs with `test=reset_edge`, coverage 100% of
+lines and branches, mutants 30 of 30 and 19 of 20, the survivor proved harmless).
 
 Its layout is run 51 (runs/31_spare_reach.rst): the tile of run 45, equal to release 1.2's base tile
 in `base/manifest.json`; the top of run 47 from synthesis through the route stage
